@@ -141,31 +141,107 @@ clean-flow:
 FORCE:
 
 # clock tree, routing and the final views
-.PHONY: cts route finish
+.PHONY: cts global-route route finish
 
 $(BUILD)/keys/cts.key: $(BUILD)/keys/place.key FORCE
-	$(call write_key,$< flow/cts.tcl,kit|placement)
+	$(call write_key,$< flow/cts.tcl constraints/nabeul_agg.func.sdc,kit|floorplan|scan|placement|clock tree)
 
 $(BUILD)/cts.odb: $(BUILD)/keys/cts.key $(BUILD)/place.odb
 	$(OPENROAD) flow/cts.tcl $(call run_log,cts)
 
 cts: $(BUILD)/cts.odb
 
-$(BUILD)/keys/route.key: $(BUILD)/keys/cts.key FORCE
-	$(call write_key,$< flow/route.tcl,kit|placement)
+$(BUILD)/keys/global_route.key: $(BUILD)/keys/cts.key FORCE
+	$(call write_key,$< flow/global_route.tcl,kit|placement)
 
-$(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/cts.odb
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/route.tcl $(call run_log,route)
+$(BUILD)/global_route.odb: $(BUILD)/keys/global_route.key $(BUILD)/cts.odb
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route.tcl $(call run_log,global_route)
+
+global-route: $(BUILD)/global_route.odb
+
+$(BUILD)/keys/route.key: $(BUILD)/keys/global_route.key FORCE
+	$(call write_key,$< flow/detail_route.tcl,kit|placement)
+
+$(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
+	$(OPENROAD) flow/detail_route.tcl $(call run_log,detail_route)
 
 route: $(BUILD)/route.odb
 
 $(BUILD)/keys/finish.key: $(BUILD)/keys/route.key FORCE
 	$(call write_key,$< flow/finish.tcl flow/scripts/stream_gds.py,kit)
 
-$(BUILD)/final.gds: $(BUILD)/keys/finish.key $(BUILD)/route.odb
+$(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v &: $(BUILD)/keys/finish.key $(BUILD)/route.odb
 	$(OPENROAD) flow/finish.tcl $(call run_log,finish)
 
 finish: $(BUILD)/final.gds
+
+# hand-off views
+.PHONY: extract abstract timing-models handoff
+
+HANDOFF := $(BUILD)/handoff
+SPEF_CORNERS := slow typical fast
+VIEW_CORNERS := slow fast
+SPEFS := $(foreach corner,$(SPEF_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef)
+TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
+
+$(BUILD)/keys/extract.key: $(BUILD)/keys/finish.key FORCE
+	$(call write_key,$< flow/extract.tcl,kit)
+
+$(SPEFS) &: $(BUILD)/keys/extract.key $(BUILD)/final.odb
+	$(OPENROAD) flow/extract.tcl $(call run_log,extract)
+
+extract: $(SPEFS)
+
+$(BUILD)/keys/abstract.key: $(BUILD)/keys/finish.key FORCE
+	$(call write_key,$< flow/abstract.tcl,kit)
+
+$(HANDOFF)/$(DESIGN).lef: $(BUILD)/keys/abstract.key $(BUILD)/final.odb
+	$(OPENROAD) flow/abstract.tcl $(call run_log,abstract)
+
+abstract: $(HANDOFF)/$(DESIGN).lef
+
+$(BUILD)/keys/timing_model.key: $(BUILD)/keys/extract.key FORCE
+	$(call write_key,$< flow/timing_model.tcl constraints/$(DESIGN).func.sdc,kit)
+
+# one corner a session
+$(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/keys/timing_model.key $(HANDOFF)/$(DESIGN).%.spef $(LIBS)
+	CORNER=$* $(OPENROAD) flow/timing_model.tcl $(call run_log,timing_model_$*)
+
+timing-models: $(TIMING_MODELS)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc) $(SPEFS) $(TIMING_MODELS)
+
+# threshold voltage mix, and the faults that it must reject
+.PHONY: vt-mix test-vt-mix
+
+VT_DB ?= $(BUILD)/final.odb
+VT_FAULTS := slvt_share unknown_flavour
+
+vt-mix: $(VT_DB)
+	CHECK_DB=$(VT_DB) $(OPENROAD) flow/scripts/vt_mix.tcl $(call run_log,vt_mix)
+
+test-vt-mix: $(VT_DB)
+	@mkdir -p $(BUILD)/faults
+	@for fault in $(VT_FAULTS); do \
+	  log=$(BUILD)/faults/$$fault.log; \
+	  CHECK_DB=$(VT_DB) FAULT=$$fault FAULT_DB=$(BUILD)/faults/$$fault.odb $(OPENROAD) tests/cases/vt_mix_fault.tcl > $$log 2>&1; \
+	  if CHECK_DB=$(BUILD)/faults/$$fault.odb $(OPENROAD) flow/scripts/vt_mix.tcl >> $$log 2>&1; then \
+	    echo "vt mix check passed the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL: " $$log | sed "s/^/$$fault: /"; \
+	done
 
 # reference model, unit benches and the function checks of sign-off
 .PHONY: model-test unit-test signoff-function ci

@@ -16,6 +16,13 @@ foreach lib $kit(fast_libs) {
 read_liberty -corner slow $kit(macro_lib)
 read_liberty -corner fast $kit(macro_lib)
 read_sdc constraints/nabeul_agg.func.sdc
+# scan_enable stays free, so that the shift paths get hold repair, while sign-off holds it per mode. test_mode
+# stays at 0, because its reset bypass would otherwise time every reset as a path from a clk input
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable] -to [get_ports scan_out*]
+# scan_enable is constant in both sign-off modes, so its own paths get a loose bound and no hold repair
+set_max_delay 6000 -from [get_ports scan_enable]
+set_false_path -hold -from [get_ports scan_enable]
 
 # parasitics
 # the kit estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19
@@ -66,6 +73,10 @@ proc leaf_nets {root} {
   return [dict values $leaves]
 }
 
+# each SRAM gets a clock buffer of its own beside its pin, driven from the net above the nearest register leaf,
+# so that it is clocked with the registers around it and not behind an already loaded leaf
+set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set index 0
 foreach {pin root} $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set nearest {}
@@ -77,14 +88,152 @@ foreach {pin root} $sram_clocks {
         set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$length < $distance} {
           set distance $length
-          set nearest $net
+          set nearest $iterm
         }
       }
     }
   }
-  $pin connect $nearest
-  puts [format "%s clock on %s, %.1f um from its driver" [[$pin getInst] getName] [$nearest getName] [ord::dbu_to_microns $distance]]
+  if {$nearest eq ""} {
+    error "[[$pin getInst] getName] found no register leaf"
+  }
+  set parent [[[$nearest getInst] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro [[$pin getInst] getBBox]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] - [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]] - [$sram_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s, %.1f um from the leaf buffer" [[$pin getInst] getName] [$parent getName] [ord::dbu_to_microns $distance]]
+  incr index
 }
+
+# scan chains
+# consecutive flops on different clock leaves need hold buffers on the scan input, so the chains are stitched
+# again leaf by leaf: chains 0 to 7 take the clk leaves from west to east in eight parts of equal flop count,
+# and each chain visits its leaves in bands from south to north, alternating direction
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc snake {items band} {
+  set ordered {}
+  foreach item $items {
+    lassign $item value x y
+    set row [expr {int($y / $band)}]
+    lappend ordered [list $value [expr {$row % 2 ? -$x : $x}] $row]
+  }
+  return [lmap item [lsort -integer -index 2 [lsort -integer -index 1 $ordered]] {lindex $item 0}]
+}
+
+proc leaf_groups {flops} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set located {}
+  dict for {leaf members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    lappend located [list $members [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+  }
+  return $located
+}
+
+proc chain_flops {groups band} {
+  set flops {}
+  foreach members [snake $groups $band] {
+    set located [lmap inst $members {concat [list $inst] [centre $inst]}]
+    lappend flops {*}[lmap item [lsort -integer -index 1 $located] {lindex $item 0}]
+  }
+  return $flops
+}
+
+set clock_flops {}
+foreach clock [list $scan(core_clock) $scan(ring_clock)] {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] getName] eq $scan(cell)} {
+      lappend flops $inst
+    }
+  }
+  dict set clock_flops $clock $flops
+}
+set band [ord::microns_to_dbu $cts(leaf_band)]
+set ordered {}
+foreach group [lsort -integer -index 1 [leaf_groups [dict get $clock_flops $scan(core_clock)]]] {
+  set located [lmap inst [lindex $group 0] {concat [list $inst] [centre $inst]}]
+  lappend ordered {*}[lmap item [lsort -integer -index 1 $located] {lindex $item 0}]
+}
+set count [llength $ordered]
+set chains {}
+for {set chain 0} {$chain < $scan(core_chains)} {incr chain} {
+  set first [expr {$chain * $count / $scan(core_chains)}]
+  set last [expr {($chain + 1) * $count / $scan(core_chains) - 1}]
+  lappend chains [chain_flops [leaf_groups [lrange $ordered $first $last]] $band]
+}
+lappend chains [chain_flops [leaf_groups [dict get $clock_flops $scan(ring_clock)]] $band]
+
+set chain 0
+foreach flops $chains {
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set previous [[$inst findITerm Y] getNet]
+    }
+  }
+  if {$previous eq ""} {
+    error "scan_in\[$chain\] has no port buffer"
+  }
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  set gate_input [[$block findInst "scan_out_gate_$chain"] findITerm A]
+  $gate_input disconnect
+  $gate_input connect $previous
+  puts "chain $chain: [llength $flops] flops"
+  incr chain
+}
+
+# buffers that the old chains left without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [string match *clock* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+}
+puts "buffers without loads removed: $removed"
 
 # root buffer place
 foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
@@ -99,6 +248,13 @@ write_db $build_dir/cts_tree.odb
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc constraints/nabeul_agg.func.sdc
+# scan_enable stays free, so that the shift paths get hold repair, while sign-off holds it per mode. test_mode
+# stays at 0, because its reset bypass would otherwise time every reset as a path from a clk input
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable] -to [get_ports scan_out*]
+# scan_enable is constant in both sign-off modes, so its own paths get a loose bound and no hold repair
+set_max_delay 6000 -from [get_ports scan_enable]
+set_false_path -hold -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -106,6 +106,9 @@ set place(stage_density) 0.7
 set place(setup_margin) 0
 set place(max_utilization) 70
 
+# clock tree
+set cts(leaf_band) 10.8
+
 # libraries
 proc read_libraries {} {
   global kit platform

@@ -28,3 +28,19 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops, chains and scan_out gates are added after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset pin reaches only the first stage of its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_crossing.request", "*_crossing.acknowledge"]
+reason = "handshake request and acknowledge, each sampled by a two-flop synchronizer in the other clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*_crossing.held_data"]
+reason = "held data, loaded only when a transfer starts and captured under a clock gate enabled from the request synchronizer"

@@ -16,6 +16,13 @@ read_liberty -corner slow $kit(macro_lib)
 read_liberty -corner fast $kit(macro_lib)
 set ::clock_tree_built 1
 read_sdc constraints/nabeul_agg.func.sdc
+# scan_enable stays free, so that the shift paths get hold repair, while sign-off holds it per mode. test_mode
+# stays at 0, because its reset bypass would otherwise time every reset as a path from a clk input
+unset_case_analysis [get_ports scan_enable]
+set_false_path -from [get_ports scan_enable] -to [get_ports scan_out*]
+# scan_enable is constant in both sign-off modes, so its own paths get a loose bound and no hold repair
+set_max_delay 6000 -from [get_ports scan_enable]
+set_false_path -hold -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 source $kit(rc)
 set_dont_use $place(dont_use)
@@ -47,12 +54,11 @@ set max_utilization 75
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/route_congestion_repair.rpt
 check_placement -verbose
 
-estimate_parasitics -global_routing
+# reports
+estimate_parasitics -placement
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_global_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_global_hold.rpt
 report_worst_slack -max
@@ -60,31 +66,5 @@ report_tns -max
 report_worst_slack -min
 report_tns -min
 report_design_area
-write_guides $build_dir/route.guide
-write_db $build_dir/route_global.odb
+write_db $build_dir/global_route.odb
 
-# antennas
-# the diode repair needs the technology's antenna rules, which ASAP7 does not give, so the check alone runs there
-set antenna_rules 0
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer hasDefaultAntennaRule]} {
-    set antenna_rules 1
-  }
-}
-if {$antenna_rules} {
-  repair_antennas -iterations 5
-  check_placement -verbose
-}
-
-# detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_db $build_dir/route.odb
-
-# checks
-set violations [regexp -all -line {^\s*violation type:} [exec cat $build_dir/reports/route_drc.rpt]]
-puts "detailed route violations: $violations"
-set antenna_violations [check_antennas -report_file $build_dir/reports/route_antennas.rpt]
-puts "antenna violations: $antenna_violations"
-if {$violations > 0 || $antenna_violations > 0} {
-  error "routing is not clean: $violations router violations, $antenna_violations antenna violations"
-}
