@@ -114,6 +114,43 @@ def special_values():
     ]
 
 
+def sticky_sum(small, large):
+    # the exact sum with one more set bit far below the smaller operand
+    _, sign_small, mantissa_small, exponent_small = fp64.decode(small)
+    _, sign_large, mantissa_large, exponent_large = fp64.decode(large)
+    sign, mantissa, exponent = fp64.exact_sum(sign_small, (mantissa_small << 8) | 1, exponent_small - 8,
+                                              sign_large, mantissa_large, exponent_large)
+    return fp64.round_pack(sign, mantissa, exponent)
+
+
+def sticky_pair(generator, position, lost):
+    # The smaller operand's bit at position is either just shifted out into the
+    # adder's sticky term (lost) or one or two bits above the bottom of its
+    # frame. A pair is taken only if the rounded sum changes when that bit
+    # leaves the sticky term or joins it, so a moved boundary shows in the sum.
+    # None when no pair does.
+    field = generator.randint(1003, 1043)
+    sign = generator.getrandbits(1)
+    distances = (position + 4,) if lost else (position + 2, position + 1)
+    for distance in distances:
+        for offset in (3, 2, 1, 0):
+            if position + offset > 52:
+                continue
+            for subtract in (1, 0):
+                for fraction_large in range(4):
+                    fraction = ((1 << position) | (1 << (position + offset))) & fp64.FRACTION_MASK
+                    small = ((sign ^ subtract) << 63) | ((field - distance) << 52) | fraction
+                    large = (sign << 63) | (field << 52) | fraction_large
+                    total = fp64.add(small, large)
+                    if lost:
+                        changed = fp64.add(small & ~(1 << position), large) != total
+                    else:
+                        changed = sticky_sum(small, large) != total
+                    if changed:
+                        return small, large
+    return None
+
+
 class Script:
     def __init__(self, name, limit, pass_mode=1):
         self.name = name
@@ -520,6 +557,27 @@ def arith_run():
     records = script.random_records(record_keys, 120)
     merges = [script.framed(script.partial_state(generator.choice(merge_keys))) for _ in range(20)]
     script.send(records, merges, RANDOM, RANDOM)
+    script.finalize()
+    script.drain()
+    script.counters()
+
+    # in x - mean the record's value is adder operand a and the negated mean is b
+    script.comment("adder sticky boundary at every bit, smaller operand on a in x and on b in y")
+    cases = []
+    for position in range(53):
+        for lost in (True, False):
+            x_pair = sticky_pair(generator, position, lost)
+            y_pair = sticky_pair(generator, position, lost)
+            if x_pair is not None and y_pair is not None:
+                cases.append((x_pair, y_pair))
+    records = []
+    for slot, (x_pair, y_pair) in zip(script.free_slots(len(cases)), cases):
+        key = script.key_in_slot(slot)
+        x_small, x_large = x_pair
+        y_small, y_large = y_pair
+        records.append((key, fp64.neg(x_large), fp64.neg(y_small)))
+        records.append((key, x_small, y_large))
+    script.send(records)
     script.finalize()
     script.drain()
     script.counters()
