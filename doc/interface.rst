@@ -334,11 +334,11 @@ synchronized to the domain's clock.
 ============== ============================================ ============================
 reset          minimum assertion                            what it clears
 ============== ============================================ ============================
-``rst_n``      8 ``clk`` cycles and 3 ``ring_clk`` cycles   core, result buffer, slots
+``rst_n``      8 ``clk`` cycles and 4 ``ring_clk`` cycles   core, result buffer, slots
 ``ring_rst_n`` 4 ``ring_clk`` cycles and 3 ``clk`` cycles   ring node
 ============== ============================================ ============================
 
-The longer of the two figures applies, so ``rst_n`` must stay low for at least 30 ns and
+The longer of the two figures applies, so ``rst_n`` must stay low for at least 40 ns and
 ``ring_rst_n`` for at least 40 ns at the functional clock rates. In ``shift`` the synchronizers
 are bypassed and each reset acts at the first edge of its clock that samples the pin low.
 

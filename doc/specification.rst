@@ -77,8 +77,11 @@ The minimum assertion of each reset is given in the *nabeul-agg interface*, sect
 synchronizer takes up to four edges of its own clock to reset the logic, one of them for the
 uncertain sample of an asynchronous pin. The other side of each crossing must then see the reset
 side return to idle through its own two-flop synchronizer, which takes up to three edges of the
-other clock. Hence ``rst_n`` needs 3 ``ring_clk`` cycles and ``ring_rst_n`` needs 3 ``clk``
-cycles. A single edge in reset clears every reset flop, gated groups included, so the 8 ``clk``
+other clock. Hence ``ring_rst_n`` needs 3 ``clk`` cycles. ``rst_n`` needs 4 ``ring_clk``
+cycles, one more than that, because at power-up both resets are asserted together and the ring
+node's request flops are unknown until the ring reset has reached them, which takes up to four
+``ring_clk`` edges. The core must not leave reset before then, or it samples an unknown request
+and can start a SEED or COMMAND transfer of its own. A single edge in reset clears every reset flop, gated groups included, so the 8 ``clk``
 cycles of ``rst_n`` cover the four edges of the synchronizer and leave the rest as margin.
 
 After ``reset`` is released in the core, zeros are written to every word of both banks in 256

@@ -62,10 +62,10 @@ ALL_STATUS = 0x7F
 ADDRESS = agg.REGISTER_ADDRESSES
 UNUSED_ADDRESSES = (0x0B, 0x10, 0x3F, 0x80, 0xC3, 0xFF)
 
-# minimum reset lengths: rst_n for 8 clk and 3 ring_clk cycles, ring_rst_n for 4 ring_clk and 3 clk cycles
+# minimum reset lengths: rst_n for 8 clk and 4 ring_clk cycles, ring_rst_n for 4 ring_clk and 3 clk cycles
 CLOCK_PS = 1176
 RING_CLOCK_PS = 10000
-CORE_RESET_PS = max(8 * CLOCK_PS, 3 * RING_CLOCK_PS)
+CORE_RESET_PS = max(8 * CLOCK_PS, 4 * RING_CLOCK_PS)
 RING_RESET_PS = max(4 * RING_CLOCK_PS, 3 * CLOCK_PS)
 
 # clk cycles for two more status refreshes to arrive

@@ -12,6 +12,7 @@ module agg_issue
 ) (
   input  logic clk,
   input  logic reset,
+  input  logic scan_enable,
 
   // record source
   input  logic record_head_valid,
@@ -176,6 +177,8 @@ module agg_issue
   logic walk_issued_all;
   logic write_hot_any;
   logic [8:0] record_write_slot;
+  logic operation_clock;
+  logic seed_clock;
 
   // frame counter
   always_ff @(posedge clk) begin
@@ -377,14 +380,36 @@ module agg_issue
       end
     end
 
+    // entry fields, clocked only when written
+    logic allocate_clock;
+    logic resolve_clock;
+
+    agg_clock_gate allocate_gate (
+      .clk(clk),
+      .enable(allocate && next_entry == ENTRY_WIDTH'(entry)),
+      .clear(reset),
+      .scan_enable(scan_enable),
+      .gated_clk(allocate_clock)
+    );
+
+    always_ff @(posedge allocate_clock) begin
+      entry_slot[entry] <= issue_slot;
+      entry_key[entry] <= record_head_key;
+    end
+
+    agg_clock_gate resolve_gate (
+      .clk(clk),
+      .enable(current_at_resolve && current_entry == ENTRY_WIDTH'(entry)),
+      .clear(reset),
+      .scan_enable(scan_enable),
+      .gated_clk(resolve_clock)
+    );
+
+    always_ff @(posedge resolve_clock) begin
+      entry_count[entry] <= old_count + 32'd1;
+    end
+
     always_ff @(posedge clk) begin
-      if (allocate && next_entry == ENTRY_WIDTH'(entry)) begin
-        entry_slot[entry] <= issue_slot;
-        entry_key[entry] <= record_head_key;
-      end
-      if (current_at_resolve && current_entry == ENTRY_WIDTH'(entry)) begin
-        entry_count[entry] <= old_count + 32'd1;
-      end
       if (link_valid && link_source == ENTRY_WIDTH'(entry)) begin
         entry_successor[entry] <= link_target;
       end
@@ -492,12 +517,18 @@ module agg_issue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (operation_active && operation_age == 8'd2) begin
-      operation_count_a <= read_count;
-      operation_count_total <= merged_count[31:0];
-      operation_claim <= read_count == 32'd0;
-    end
+  agg_clock_gate operation_gate (
+    .clk(clk),
+    .enable(operation_active && operation_age == 8'd2),
+    .clear(reset),
+    .scan_enable(scan_enable),
+    .gated_clk(operation_clock)
+  );
+
+  always_ff @(posedge operation_clock) begin
+    operation_count_a <= read_count;
+    operation_count_total <= merged_count[31:0];
+    operation_claim <= read_count == 32'd0;
   end
 
   assign merge_release = operation_done && !operation_finalize;
@@ -569,24 +600,43 @@ module agg_issue
   // seed: the first value after reset loads at once, later ones wait for an empty, idle table
   always_ff @(posedge clk) begin
     if (reset) begin
-      seed <= '0;
-      seed_next <= '0;
       seed_waiting <= 1'b0;
       seed_loaded <= 1'b0;
     end
     else if (seed_valid) begin
       seed_loaded <= 1'b1;
+      if (seed_loaded) begin
+        seed_waiting <= 1'b1;
+      end
+    end
+    else if (seed_apply) begin
+      seed_waiting <= 1'b0;
+    end
+  end
+
+  agg_clock_gate seed_gate (
+    .clk(clk),
+    .enable(seed_valid || seed_apply),
+    .clear(reset),
+    .scan_enable(scan_enable),
+    .gated_clk(seed_clock)
+  );
+
+  always_ff @(posedge seed_clock) begin
+    if (reset) begin
+      seed <= '0;
+      seed_next <= '0;
+    end
+    else if (seed_valid) begin
       if (!seed_loaded) begin
         seed <= seed_value;
       end
       else begin
         seed_next <= seed_value;
-        seed_waiting <= 1'b1;
       end
     end
     else if (seed_apply) begin
       seed <= seed_next;
-      seed_waiting <= 1'b0;
     end
   end
 

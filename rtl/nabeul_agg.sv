@@ -196,6 +196,7 @@ module nabeul_agg #(
   agg_status status (
     .clk(clk),
     .reset(reset),
+    .scan_enable(scan_enable),
     .record_issued(record_issued),
     .record_spilled(record_spilled),
     .partial_spilled(partial_spilled),
@@ -347,6 +348,7 @@ module nabeul_agg #(
   ) issue (
     .clk(clk),
     .reset(reset),
+    .scan_enable(scan_enable),
     .record_head_valid(record_head_valid),
     .record_head_key(record_head_key),
     .record_empty(record_empty),

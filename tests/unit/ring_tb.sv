@@ -173,6 +173,7 @@ module ring_tb;
   agg_status status (
     .clk(clk),
     .reset(core_reset),
+    .scan_enable(1'b0),
     .record_issued(record_issued),
     .record_spilled(record_spilled),
     .partial_spilled(partial_spilled),
