@@ -20,7 +20,8 @@ OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # a stage key hashes the content of the stage's inputs, its settings and the key before it,
 # and is rewritten only when that hash changes, so make redoes a stage only on changed content
-section = awk '/^\# /{on=0} /^\# ($(1))$$/{on=1} NR==1{on=1} on' flow/settings.tcl
+# a section of the settings runs from its heading, a comment after a blank line, to the next heading
+section = awk 'NR==1{on=1} /^\# /&&last==""{on=($$0 ~ /^\# ($(1))$$/)} on{print} {last=$$0}' flow/settings.tcl
 define write_key
 	@mkdir -p $(@D)
 	@{ sha256sum $(1); $(call section,$(2)); echo $(3); } | sha256sum > $@.new
@@ -270,3 +271,66 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/function
 
 ci: model-test unit-test signoff-function ci-place
+
+# the project's own gate-level checks on the final netlist, each with the faults that it must reject
+.PHONY: gate-scan gate-reset test-gate-scan test-gate-reset power-ratio test-power-ratio own-checks signoff
+
+GATE_NETLIST ?= $(BUILD)/final.v
+
+gate-scan: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py scan --netlist $(GATE_NETLIST)
+
+test-gate-scan: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py scan --netlist $(GATE_NETLIST) --fault scan_enable
+	$(PYTHON) tests/gate/run_gate.py scan --netlist $(GATE_NETLIST) --fault link
+
+gate-reset: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py reset --netlist $(GATE_NETLIST)
+
+test-gate-reset: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py reset --netlist $(GATE_NETLIST) --fault hold
+	$(PYTHON) tests/gate/run_gate.py reset --netlist $(GATE_NETLIST) --fault input
+
+POWER_OUT := build/power/final
+POWER_SPEF ?= $(HANDOFF)/$(DESIGN).typical.spef
+POWER_REPORT ?= build/signoff/$(DESIGN)/report.json
+POWER_FAULTS := no_window sparse_activity
+
+power-ratio: $(GATE_NETLIST) $(POWER_SPEF)
+	$(PYTHON) flow/scripts/power_ratio.py --netlist $(GATE_NETLIST) --spef $(POWER_SPEF) \
+	  --signoff-report $(POWER_REPORT) --output $(POWER_OUT)
+
+# after power-ratio; each spoiled input must fail for its own reason
+test-power-ratio:
+	@mkdir -p build/power/faults
+	@for fault in $(POWER_FAULTS); do \
+	  log=build/power/faults/$$fault.log; \
+	  $(PYTHON) tests/cases/power_faults.py --good $(POWER_OUT) --fault $$fault --output build/power/faults/$$fault; \
+	  if $(PYTHON) flow/scripts/power_ratio.py --netlist $(GATE_NETLIST) --spef $(POWER_SPEF) \
+	      --signoff-report $(POWER_REPORT) --activity-from build/power/faults/$$fault \
+	      --output build/power/faults/$$fault.out > $$log 2>&1; then \
+	    echo "power ratio check passed the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -q "$$($(PYTHON) tests/cases/power_faults.py --fault $$fault --expect)" $$log || \
+	    { echo "power ratio check failed the fault $$fault for another reason, see $$log"; exit 1; }; \
+	  grep -m 1 "^FAIL: " $$log | sed "s/^/$$fault: /"; \
+	done
+
+# every own check runs, and the target fails afterwards if any of them failed
+OWN_CHECKS := gate-scan test-gate-scan gate-reset test-gate-reset power-ratio test-power-ratio vt-mix test-vt-mix
+own-checks: $(GATE_NETLIST)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(BUILD)/logs/$$check.log 2>&1 || failed="$$failed $$check"; \
+	  echo "$$check: $$(if echo " $$failed " | grep -q " $$check "; then echo FAIL; else echo PASS; fi)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+# the whole flow from a clean checkout to the hand-off views, the sign-off command, then the own checks,
+# which read the command's power figure; the target fails if either fails
+signoff: handoff
+	@mkdir -p $(BUILD)/logs
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml -j 4 --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

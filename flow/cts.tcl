@@ -153,11 +153,32 @@ proc leaf_groups {flops} {
   return $located
 }
 
+# leaves in bands, and the flops of each leaf nearest first from where the chain stands
 proc chain_flops {groups band} {
   set flops {}
+  set here {}
   foreach members [snake $groups $band] {
-    set located [lmap inst $members {concat [list $inst] [centre $inst]}]
-    lappend flops {*}[lmap item [lsort -integer -index 1 $located] {lindex $item 0}]
+    set left [lmap inst $members {concat [list $inst] [centre $inst]}]
+    if {$here eq ""} {
+      set here [lrange [lindex $left 0] 1 2]
+    }
+    while {[llength $left]} {
+      set best 0
+      set distance inf
+      set index 0
+      foreach item $left {
+        set length [expr {abs([lindex $item 1] - [lindex $here 0]) + abs([lindex $item 2] - [lindex $here 1])}]
+        if {$length < $distance} {
+          set distance $length
+          set best $index
+        }
+        incr index
+      }
+      set item [lindex $left $best]
+      lappend flops [lindex $item 0]
+      set here [lrange $item 1 2]
+      set left [lreplace $left $best $best]
+    }
   }
   return $flops
 }
@@ -265,7 +286,11 @@ set setup_margin 0
 set hold_margin 10
 set max_utilization 75
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# the kit bars its delay cells, but each one here stands for three to five buffers at the packed port
+# registers in the south-west corner, where buffers alone overflowed the global route
+unset_dont_use [get_lib_cells $place(hold_cells)]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells $place(hold_cells)]
 detailed_placement
 check_placement -verbose
 

@@ -10,21 +10,16 @@ read_verilog $build_dir/synth.v
 link_design $design
 
 # outline
-# the core holds the cells and macros at the planned utilization, and the die adds a margin that keeps the outer rails inside it
+# fixed at RTL freeze from the synthesized area at the planned utilization and a 2:1 aspect
 set block [ord::get_db_block]
+initialize_floorplan -site $kit(site) -die_area $floorplan(die) -core_area $floorplan(core)
 set area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$area * 100.0 / $floorplan(utilization)}]
-set margin $floorplan(core_margin)
-set core_height [expr {$kit(row_height) * round((sqrt(4 * $margin * $margin + 8 * $core_area) - 2 * $margin) / 4 / $kit(row_height))}]
-set die_height [expr {$core_height + 2 * $margin}]
-set core_width [expr {$kit(site_width) * round((2 * $die_height - 2 * $margin) / $kit(site_width))}]
-set die_width [expr {$core_width + 2 * $margin}]
-initialize_floorplan -site $kit(site) -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+lassign $floorplan(core) core_x1 core_y1 core_x2 core_y2
+puts [format "synthesized area %.1f um2 fills %.1f%% of the frozen core" $area [expr {100.0 * $area / (($core_x2 - $core_x1) * ($core_y2 - $core_y1))}]]
 source $kit(tracks)
 set core [$block getCoreArea]
 set core_left [ord::dbu_to_microns [$core xMin]]

@@ -53,7 +53,11 @@ set hold_margin 10
 set max_utilization 75
 repair_design
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# the kit bars its delay cells, but each one here stands for three to five buffers at the packed port
+# registers in the south-west corner, where buffers alone overflowed the global route
+unset_dont_use [get_lib_cells $place(hold_cells)]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+set_dont_use [get_lib_cells $place(hold_cells)]
 detailed_placement
 check_placement -verbose
 

@@ -52,8 +52,10 @@ set synth(tie_high) {TIEHIx1_ASAP7_75t_L H}
 set synth(tie_low) {TIELOx1_ASAP7_75t_L L}
 
 # floorplan
+# outline frozen with the RTL: 17,922 um2 of synthesized cells and macros at 53% and 2:1
 set floorplan(utilization) 53
-set floorplan(core_margin) 0.54
+set floorplan(die) {0 0 261.900 130.950}
+set floorplan(core) {0.540 0.540 261.360 130.410}
 set floorplan(macro_channel) 8.0
 set floorplan(macro_halo) 2.0
 set floorplan(tap_cell) TAPCELL_ASAP7_75t_L
@@ -99,9 +101,10 @@ set place(clock_layers) M4-M7
 set place(layer_adjustment) 0.25
 set place(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* *_ASAP7_75t_R}
 set place(buffer_cell) BUFx4_ASAP7_75t_L
+set place(hold_cells) {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}
 set place(padding) 1
 set place(stage_gap) 4.0
-set place(stage_height) 12.0
+set place(stage_height) 20.0
 set place(stage_density) 0.7
 set place(setup_margin) 0
 set place(max_utilization) 70
