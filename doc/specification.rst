@@ -454,8 +454,11 @@ pass-through data. Each enable comes from that stage's own valid flop, so no ena
 issue logic across the datapath. Operands are held in registers rather than isolated by AND gates,
 to keep gates off the critical paths.
 
-With no records the arithmetic units, the in-flight table and the pass-through data flops are
-gated and the macros are disabled. Standard-cell power when idle must stay at or under 15% of the
+Registers that load rarely have gates of their own as well: the key, slot and count fields of
+each in-flight entry open on their write, the operation counts on their load, the seed registers
+on a seed arrival or change, and each status counter on its event. With no records the arithmetic
+units, the in-flight table, the counters and the pass-through data flops are gated and the macros
+are disabled. Standard-cell power when idle must stay at or under 15% of the
 full-load power, and at a quarter of the full record rate at or under 40%, with the pass-through
 idle in all three runs. Full load is the testbench's sustained workload.
 
@@ -487,6 +490,21 @@ core at 53%                      28,164 um²
 With a width of twice the height, the height is the square root of 28,164 / 2, which is 118.7 um.
 The core is therefore about 238 × 119 um. The outline is fixed at RTL freeze from the measured
 cell area.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit f478bb8. Its synthesis holds 69,208 instances with 17,922 um² of
+cells and macros as ``initialize_floorplan`` counts them, and the outline below holds that area at
+52.9%. It stands in the flow settings and no longer follows the netlist. A later RTL change needs
+a reason from a report, a review finding or a failing test.
+
+====== ================================ ================= ============
+area   corners, um                      size, um          area, um²
+====== ================================ ================= ============
+die    (0, 0) to (261.90, 130.95)       261.90 × 130.95   34,295.8
+core   (0.54, 0.54) to (261.36, 130.41) 260.82 × 129.87   33,872.7
+====== ================================ ================= ============
 
 Bank 0 stands in the north-west corner and bank 1 in the north-east corner, flush with the north
 edge and with the west and east edges. The macros are upright (84 um tall). Their signal pins lie

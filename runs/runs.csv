@@ -5,3 +5,5 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 02,6884e24,global route,-47.5,-1731,,0,,72572,19373,congestion run on the placed database; ideal clock; global-route parasitics
 03,6884e24,clock tree,-7.5,-51.3,5.3,,,,20403,working tree before 6884e24; hold at FF; 7327 hold buffers
 03,6884e24,global route,-70.2,-8381,-6.5,0,,,,before repair on global routes; incremental reroute stopped after 70 minutes
+04,81376d0,clock tree,-7.5,-32.2,1.4,,,,19953,placement of 68aa80d; hold at FF; 2507 hold buffers; placement parasitics
+04,81376d0,global route,,,,77,,,,five congestion iterations on the clock tree database; the full route was stopped after 50 minutes
