@@ -50,71 +50,6 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 # no dummy loads: with two corners loaded the builder finds no master for its dummy inverter (CTS-0118)
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# leaf nets of a clock tree, that is nets behind tree buffers that reach a register clock pin
-proc leaf_nets {root} {
-  set leaves {}
-  set nets [list $root]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        dict set leaves [$net getName] $net
-      }
-    }
-  }
-  return [dict values $leaves]
-}
-
-# each SRAM gets a clock buffer of its own beside its pin, driven from the net above the nearest register leaf,
-# so that it is clocked with the registers around it and not behind an already loaded leaf
-set sram_buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
-set index 0
-foreach {pin root} $sram_clocks {
-  lassign [$pin getAvgXY] found x y
-  set nearest {}
-  set distance inf
-  foreach net [leaf_nets $root] {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [$iterm getAvgXY] found driver_x driver_y
-        set length [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$length < $distance} {
-          set distance $length
-          set nearest $iterm
-        }
-      }
-    }
-  }
-  if {$nearest eq ""} {
-    error "[[$pin getInst] getName] found no register leaf"
-  }
-  set parent [[[$nearest getInst] findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set macro [[$pin getInst] getBBox]
-  if {$x - [$macro xMin] < [$macro xMax] - $x} {
-    set buffer_x [expr {[$macro xMin] - [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]] - [$sram_buffer_master getWidth]}]
-  } else {
-    set buffer_x [expr {[$macro xMax] + [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]]}]
-  }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clock from %s, %.1f um from the leaf buffer" [[$pin getInst] getName] [$parent getName] [ord::dbu_to_microns $distance]]
-  incr index
-}
-
 # scan chains
 # consecutive flops on different clock leaves need hold buffers on the scan input, so the chains are stitched
 # again leaf by leaf: chains 0 to 7 take the clk leaves from west to east in eight parts of equal flop count,
@@ -278,6 +213,105 @@ set_max_delay 6000 -from [get_ports scan_enable]
 set_false_path -hold -from [get_ports scan_enable]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# SRAM clocks
+# each SRAM gets a clock buffer of its own beside its pin, driven from the tree net that brings the pin
+# nearest the mean register arrival, because the nearest register leaf can lie 100 um away and clock it late
+proc tree_nets {root} {
+  set found {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc late_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set latest -1
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set latest [expr {max($latest, [[$paths next] arrival])}]
+  }
+  $paths finish
+  return [expr {$latest * 1e12}]
+}
+
+set target [mean_clock_arrival $scan(core_clock) slow]
+sta::worst_slack_cmd max
+set candidates {}
+foreach {pin root} $sram_clocks {
+  if {[dict exists $candidates $root]} {
+    continue
+  }
+  set found_nets {}
+  foreach net [tree_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set arrival [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$arrival >= 0} {
+          lappend found_nets [list $net $driver_x $driver_y $arrival]
+        }
+      }
+    }
+  }
+  dict set candidates $root $found_nets
+}
+set sram_buffer_master [[ord::get_db] findMaster $cts(sram_buffer)]
+set index 0
+foreach {pin root} $sram_clocks {
+  lassign [$pin getAvgXY] found x y
+  set chosen {}
+  set best inf
+  foreach candidate [dict get $candidates $root] {
+    lassign $candidate net driver_x driver_y arrival
+    set length [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$length > $cts(sram_reach)} {
+      continue
+    }
+    set estimate [expr {$arrival + $cts(sram_buffer_delay) + $cts(sram_wire_delay) * $length}]
+    if {abs($estimate - $target) < $best} {
+      set best [expr {abs($estimate - $target)}]
+      set chosen [list $net $length $estimate]
+    }
+  }
+  if {$chosen eq ""} {
+    error "[[$pin getInst] getName] has no clock tree net within $cts(sram_reach) um"
+  }
+  lassign $chosen parent length estimate
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set macro [[$pin getInst] getBBox]
+  if {$x - [$macro xMin] < [$macro xMax] - $x} {
+    set buffer_x [expr {[$macro xMin] - [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]] - [$sram_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro xMax] + [ord::microns_to_dbu [expr {$floorplan(macro_halo) + 1.0}]]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "%s clock from %s, %.1f um away, estimated at %.1f ps against %.1f" [[$pin getInst] getName] [$parent getName] $length $estimate $target]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach {pin root} $sram_clocks {
+  set name "[[$pin getInst] getName]/clk"
+  puts [format "%s arrives at %.1f ps" $name [late_arrival $name]]
+}
 report_worst_slack -max
 report_worst_slack -min
 

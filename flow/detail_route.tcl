@@ -2,7 +2,6 @@ source flow/settings.tcl
 
 read_db $build_dir/global_route.odb
 set_thread_count $threads
-source $kit(rc)
 
 # global route again
 # the repair moved cells after the first global route, and FastRoute's incremental mode stalled on that many

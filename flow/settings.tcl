@@ -111,6 +111,10 @@ set place(max_utilization) 70
 
 # clock tree
 set cts(leaf_band) 10.8
+set cts(sram_buffer) BUFx8_ASAP7_75t_L
+set cts(sram_reach) 150.0
+set cts(sram_buffer_delay) 30.0
+set cts(sram_wire_delay) 0.5
 
 # libraries
 proc read_libraries {} {
