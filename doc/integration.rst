@@ -3,7 +3,7 @@ nabeul-agg integration notes
 ===================================
 
 nabeul-agg is one of the sixteen statistical moment aggregation units of the data-analytics
-accelerator. It is a flat ASAP7 block of about 238 × 119 um with six fakeram_256x128 macros,
+accelerator. It is a flat ASAP7 block of 261.90 × 130.95 um with six fakeram_256x128 macros,
 built for 850 MHz at SS (0.63 V, 100 C), with hold also constrained at FF. The ports, registers and timing
 rules are given in the *nabeul-agg interface*, and the design in the *nabeul-agg specification*.
 
@@ -28,6 +28,9 @@ Resets
 ``rst_n`` resets the core and ``ring_rst_n`` resets the ring node. Both pins are active low and
 may change at any time, because each is synchronized inside the block. Each must be held for its
 minimum length (*nabeul-agg interface*, section *Resets*). The chip may reset either domain alone.
+At power-up both are asserted together, and ``rst_n`` must then stay low for at least four
+``ring_clk`` cycles (40 ns), so that the ring reset reaches the ring node before the core leaves
+reset.
 
 The result sink must be reset with ``rst_n``. A core reset can cut a result packet short without
 ``result_last``, and a sink that keeps its own packet state would then misframe the next packet.
