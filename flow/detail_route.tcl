@@ -25,7 +25,7 @@ if {$antenna_rules} {
 }
 
 # detailed route
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 write_db $build_dir/route.odb
 
 # checks
