@@ -7,3 +7,8 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 03,6884e24,global route,-70.2,-8381,-6.5,0,,,,before repair on global routes; incremental reroute stopped after 70 minutes
 04,81376d0,clock tree,-7.5,-32.2,1.4,,,,19953,placement of 68aa80d; hold at FF; 2507 hold buffers; placement parasitics
 04,81376d0,global route,,,,77,,,,five congestion iterations on the clock tree database; the full route was stopped after 50 minutes
+05,f478bb8,synthesis,,,,,,69208,17751,frozen RTL; counts include the six macros
+05,938dd92,placement,3.45,0,,,,72057,19306,ideal clock; placement parasitics; SLVT 26 cells
+05,2cf5e7d,clock tree,-38.9,-49.4,10.05,,,,19846,486 hold buffers; SRAM clocks 366 to 392 ps against a mean of 368 ps
+05,2cf5e7d,global route,0.1,,10.04,0,,,19874,after repair on global-route parasitics; -64.7 and -0.9 ps before it
+05,4ecb6af,detailed route,,,,,31248,,,markers after the first pass of 71 minutes; stopped in the second pass at the end of the session
