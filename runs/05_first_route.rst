@@ -79,7 +79,14 @@ scan shift, 9 chains at 100 MHz              PASS, 2,907 cycles, 0 wrong bits
 four-state reset, 40 ns rst_n                PASS, readies at clk cycle 259, 1,117 samples
 idle / full standard-cell power              11.60% (limit 15%), without parasitics
 quarter / full standard-cell power           34.27% (limit 40%), without parasitics
+Vt mix of 75,473 functional cells            LVT 83.85%, SLVT 0.43%, RVT 15.72%
 ============================================ ===================================================
+
+The run's power figures at TT, without parasitics, are 10.05 mW of standard-cell power at full
+load (14.52 mW for the six macros), 1.17 mW at idle and 3.44 mW at quarter load. The root clock
+tree is 0.66 mW (56%) of the idle figure. Each own check was also seen to fail on its bad
+inputs: a missing idle window and a stripped activity file for the power script, an SLVT share of
+35% and a cell of unknown flavour for the Vt mix.
 
 Not run
 -------

@@ -33,7 +33,7 @@ power checks. Coverage and mutants come from `make signoff-function` on commit f
 | placed cells | about 50,000 | 72,057 without taps at placement | open: 44% above plan |
 | outline | 2:1 at 53% | 261.90 x 130.95 um die, 52.9% at floorplan, frozen | met |
 | routability | no overflow, clean route | 0 overflow at global route; 31,248 markers after the first detailed-route pass | open |
-| SLVT share | at most 32% | 0.04% at placement (26 of 72,057 cells) | met at placement |
+| SLVT share | at most 32% | 0.43% after global route (326 of 75,473 cells; LVT 83.9%, RVT 15.7%) | met before routing |
 | scan | 9 chains, 0 to 7 within 10% | 1,420 or 1,421 flops on chains 0 to 7, 366 on chain 8; shift simulation passes | met on the netlist |
 | reset | no control output unknown after reset | four-state simulation passes with rst_n at 40 ns | met on the netlist |
 | idle power | at most 15% of full load | 11.6%, TT, without parasitics | estimate |
