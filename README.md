@@ -4,10 +4,10 @@ nabeul-agg keeps running statistics of two binary64 variables for each 32-bit ke
 slot by Welford's step, partial states from other units are merged by Chan's formula, and a finalize
 command turns every occupied slot into means, variances, correlation and a regression line. The
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
-banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Its first full pass (run 05) reached detailed
-routing, and the whole sign-off run on a routed database is open.
+banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Its first full
+pass (run 05) reached detailed routing, and the whole sign-off run on a routed database is open.
 
-![routed layout](doc/layout.png)
+![placed layout](doc/layout.png)
 
 The picture shows the placed design of run 02, from before RTL freeze: bank 0 in the north-west
 corner, bank 1 in the north-east corner, the arithmetic between them and the port logic in the
@@ -17,9 +17,9 @@ south strip. The routed picture comes with the first finished route.
 
 Figures come from run 05 (`make handoff` with the flow of commits 938dd92, 2cf5e7d and 4ecb6af,
 runs/05_first_route.rst) unless the row says otherwise. Timing figures there are the flow's own,
-on placement or global-route parasitics, and not sign-off's. The function checks of sign-off ran on run 05's global-route
-database, whose netlist the detailed route does not change, and so did the own scan, reset and
-power checks. Coverage and mutants come from `make signoff-function` on commit f478bb8's RTL.
+on placement or global-route parasitics, and not sign-off's. The function checks of sign-off ran
+on run 05's global-route database, whose netlist the detailed route does not change, and so did
+the own scan, reset, power and Vt checks. Coverage and mutants come from `make signoff-function` on commit f478bb8's RTL.
 
 | target | required | measured | state |
 |---|---|---|---|
