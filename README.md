@@ -77,7 +77,7 @@ and scan check (with its bad-input cases), and `signoff run --early` on the plac
 sign-off command on the result, and then the project's own checks (`make own-checks`): the scan
 shift simulation through all nine chains, the four-state simulation after reset, the idle and
 quarter-load power ratios and the Vt mix, each followed by the bad inputs that it must reject. It
-takes about three hours on six threads. `make handoff` stops after the views: GDS, netlist, LEF,
+takes several hours on six threads, most of it in the detailed route. `make handoff` stops after the views: GDS, netlist, LEF,
 a Liberty model per corner, SPEF per corner and both SDC files, in build/nabeul_agg/handoff/. Every
 stage writes a checkpoint and is redone only when the content of its inputs changes.
 
