@@ -73,13 +73,14 @@ unit benches of the arithmetic, ring and pass-through, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through global placement, the floorplan
 and scan check (with its bad-input cases), and `signoff run --early` on the placed database.
 
-`make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
-sign-off command on the result, and then the project's own checks (`make own-checks`): the scan
-shift simulation through all nine chains, the four-state simulation after reset, the idle and
-quarter-load power ratios and the Vt mix, each followed by the bad inputs that it must reject. It
-takes several hours on six threads, most of it in the detailed route. `make handoff` stops after the views: GDS, netlist, LEF,
-a Liberty model per corner, SPEF per corner and both SDC files, in build/nabeul_agg/handoff/. Every
-stage writes a checkpoint and is redone only when the content of its inputs changes.
+`make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the sign-
+off command on the result, and then the project's own checks (`make own-checks`): the scan shift
+simulation through all nine chains, the four-state simulation after reset, the idle and quarter-load
+power ratios and the Vt mix, each followed by the bad inputs that it must reject. It takes several
+hours on six threads, most of it in the detailed route. `make handoff` stops after the views: GDS,
+netlist, LEF, a Liberty model per corner, SPEF per corner and both SDC files, in
+build/nabeul_agg/handoff/. Every stage writes a checkpoint and is redone only when the content of
+its inputs changes.
 
 Required tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
