@@ -73,8 +73,8 @@ unit benches of the arithmetic, ring and pass-through, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through global placement, the floorplan
 and scan check (with its bad-input cases), and `signoff run --early` on the placed database.
 
-`make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the sign-
-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
+`make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
+sign-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
 simulation through all nine chains, the four-state simulation after reset, the idle and quarter-load
 power ratios and the Vt mix, each followed by the bad inputs that it must reject. It takes several
 hours on six threads, most of it in the detailed route. `make handoff` stops after the views: GDS,
