@@ -88,6 +88,15 @@ tree is 0.66 mW (56%) of the idle figure. Each own check was also seen to fail o
 inputs: a missing idle window and a stripped activity file for the power script, an SLVT share of
 35% and a cell of unknown flavour for the Vt mix.
 
+Next run
+--------
+
+The detailed route restarts from the run's global-route database. The ``result_ready`` path
+arrives at the output clock gate's enable at 1,325.5 ps, against a gate clock at 224.5 ps, which is
+170 ps ahead of the 394.5 ps that the input budget counts from, and the ICG's setup of 79 ps. A
+delay on that gate's clock moves its output registers too, so the output budget and the
+port-register skew are to be read at sign-off before either a clock-side or an RTL fix is chosen.
+
 Not run
 -------
 
