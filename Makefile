@@ -161,7 +161,7 @@ $(BUILD)/global_route.odb: $(BUILD)/keys/global_route.key $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 
 $(BUILD)/keys/route.key: $(BUILD)/keys/global_route.key FORCE
-	$(call write_key,$< flow/detail_route.tcl,kit|placement)
+	$(call write_key,$< flow/detail_route.tcl constraints/nabeul_agg.func.sdc,kit|placement|detailed route|libraries)
 
 $(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl $(call run_log,detail_route)

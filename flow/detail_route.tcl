@@ -1,13 +1,23 @@
 source flow/settings.tcl
 
 read_db $build_dir/global_route.odb
-set_thread_count $threads
+set_thread_count $route(threads)
+
+# clocks, so that the global route keeps the clock nets on their own layers
+read_libraries
+set ::clock_tree_built 1
+read_sdc constraints/nabeul_agg.func.sdc
+set_propagated_clock [all_clocks]
+source $kit(rc)
 
 # global route again
 # the repair moved cells after the first global route, and FastRoute's incremental mode stalled on that many
 # changes, so the guides come from a fresh route of the repaired placement
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_global_routing_layer_adjustment $place(signal_layers) $place(layer_adjustment)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build_dir/reports/route_congestion_repair.rpt -verbose
 write_guides $build_dir/route.guide
 

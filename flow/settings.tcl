@@ -116,6 +116,13 @@ set cts(sram_reach) 150.0
 set cts(sram_buffer_delay) 30.0
 set cts(sram_wire_delay) 0.5
 
+# detailed route
+# run 05's first detailed-route pass took 71 minutes at six threads and left 31,248 markers, 18,278 of them on M2,
+# where the global route had put 48% of M2's capacity to use against 15% of M5's and 1% of M7's;
+# more derating on M2 and M3 moved 23% of M2's demand upwards with no overflow
+set route(threads) 12
+set route(layer_adjustments) {M2 0.5 M3 0.35}
+
 # libraries
 proc read_libraries {} {
   global kit platform
