@@ -312,6 +312,249 @@ foreach {pin root} $sram_clocks {
   set name "[[$pin getInst] getName]/clk"
   puts [format "%s arrives at %.1f ps" $name [late_arrival $name]]
 }
+
+# port registers
+# sign-off holds each register on a port path within 5% of the period, 58.8 ps, of the mean register arrival that
+# the port budgets count from, while the tree builder balances gated branches coarsely: on run 05's global route
+# the registers behind the record, merge and pass-through input gates came 40 to 66 ps early, and some ungated
+# output registers up to 84 ps late. Each clock gate that clocks port registers, and each ungated port register,
+# whose port registers lie on average more than cts(port_window) off the mean gets a clock buffer of its own at
+# its clock pin, driven from the tree net that brings the pin nearest its target
+proc clock_source_of {inst} {
+  # the first clock gate above the register, "free" for one on buffers alone, or "other"
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return other
+    }
+    if {[llength [$net getBTerms]]} {
+      return free
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return other
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return $driver
+    }
+    if {![string match BUF* $master]} {
+      return other
+    }
+    set iterm [$driver findITerm A]
+  }
+  return other
+}
+
+proc port_register_offsets {clock skipped_ports} {
+  # {instance offset_ps} of each register on a port path, against the mean arrival at the slow corner;
+  # the clocks and the scan ports are skipped, since scan_enable is held in both sign-off modes
+  lassign [::clock_arrival::measure $clock] name pins means
+  set mean [dict get $means slow]
+  set offsets {}
+  dict for {pin corners} $pins {
+    dict set offsets [get_full_name [$pin instance]] [expr {([dict get $corners slow] - $mean) * 1e12}]
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set port_name [get_name $port]
+    if {![llength [lmap pattern $skipped_ports {expr {[string match $pattern $port_name] ? 1 : [continue]}}]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    set port_name [get_name $port]
+    if {![llength [lmap pattern $skipped_ports {expr {[string match $pattern $port_name] ? 1 : [continue]}}]]} {
+      lappend outputs $port
+    }
+  }
+  set found {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set name [get_full_name [[get_property $path endpoint] instance]]
+    if {[dict exists $offsets $name]} {
+      dict set found $name [dict get $offsets $name]
+    }
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set name [get_full_name [[get_property $path startpoint] instance]]
+    if {[dict exists $offsets $name]} {
+      dict set found $name [dict get $offsets $name]
+    }
+  }
+  return $found
+}
+
+proc driver_of {pin pattern} {
+  # the instance matching the pattern that drives the pin's net, if any
+  set net [$pin getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match $pattern [[$iterm getInst] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# early groups get delay buffers in front of their clock pin, a measured step at a time; late ones move to an
+# earlier tree net through a buffer of their own, or lose delay buffers that an earlier pass put in
+set skipped_ports [list $scan(core_clock) $scan(ring_clock) scan_enable test_mode scan_in* scan_out*]
+set delay_master [[ord::get_db] findMaster $cts(port_delay_buffer)]
+set index 0
+set delays 0
+for {set pass 1} {$pass <= $cts(port_passes)} {incr pass} {
+  set offsets [port_register_offsets $scan(core_clock) $skipped_ports]
+  set groups {}
+  foreach {name offset} $offsets {
+    set inst [$block findInst [string map {\[ \\[ \] \\]} $name]]
+    if {$inst eq "NULL"} {
+      error "port register $name is not in the database"
+    }
+    set source [clock_source_of $inst]
+    if {$source eq "other"} {
+      puts "port register $name has a clock path through other cells and stays"
+      continue
+    }
+    if {$source eq "free"} {
+      dict lappend groups [$inst findITerm CLK] $offset
+    } else {
+      dict lappend groups [$source findITerm CLK] $offset
+    }
+  }
+  sta::worst_slack_cmd max
+  set tree_candidates {}
+  foreach net [tree_nets [[$block findBTerm $scan(core_clock)] getNet]] {
+    if {[regexp {^(port_clock|port_delay|sram_clock)_} [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set arrival [late_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$arrival >= 0} {
+          lappend tree_candidates [list $net $driver_x $driver_y $arrival]
+        }
+      }
+    }
+  }
+  set moved 0
+  dict for {pin values} $groups {
+    set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {abs($offset) <= $cts(port_window)} {
+      continue
+    }
+    set pin_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    lassign [$pin getAvgXY] found x y
+    set steps [expr {max(1, round(abs($offset) / $cts(port_delay_step)))}]
+    if {$offset < 0} {
+      # early: a chain of delay buffers between the pin and its net, placed at the pin
+      for {set step 0} {$step < $steps} {incr step} {
+        set buffer [odb::dbInst_create $block $delay_master "port_delay_buffer_$delays"]
+        set net [odb::dbNet_create $block "port_delay_$delays"]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [$pin getNet]
+        [$buffer findITerm Y] connect $net
+        $pin disconnect
+        $pin connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr delays
+      }
+      puts [format "pass %d, %s: %d port registers %.1f ps off the mean, %d delay buffers added" \
+        $pass $pin_name [llength $values] $offset $steps]
+      incr moved
+      continue
+    }
+    if {[driver_of $pin port_delay_buffer_*] ne ""} {
+      # late after delay buffers: the nearest of them leave the chain
+      set removed 0
+      while {$removed < $steps && [set buffer [driver_of $pin port_delay_buffer_*]] ne ""} {
+        set input [[$buffer findITerm A] getNet]
+        set output [$pin getNet]
+        $pin disconnect
+        $pin connect $input
+        if {[llength [$output getITerms]] == 1} {
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      }
+      puts [format "pass %d, %s: %d port registers %.1f ps off the mean, %d delay buffers removed" \
+        $pass $pin_name [llength $values] $offset $removed]
+      incr moved
+      continue
+    }
+    # late: an earlier tree net, through a buffer of its own
+    set buffer [driver_of $pin port_clock_buffer_*]
+    if {$buffer ne ""} {
+      set pin [$buffer findITerm A]
+      set added 0.0
+      set pin_name "[$buffer getName]/A"
+    } else {
+      set added $cts(sram_buffer_delay)
+    }
+    set goal [expr {[late_arrival $pin_name] - $offset}]
+    set chosen {}
+    set best inf
+    foreach candidate $tree_candidates {
+      lassign $candidate net driver_x driver_y arrival
+      set length [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      if {$length > $cts(sram_reach)} {
+        continue
+      }
+      set estimate [expr {$arrival + $added + $cts(sram_wire_delay) * $length}]
+      if {abs($estimate - $goal) < $best} {
+        set best [expr {abs($estimate - $goal)}]
+        set chosen [list $net $length $estimate]
+      }
+    }
+    if {$chosen eq ""} {
+      error "$pin_name has no clock tree net within $cts(sram_reach) um"
+    }
+    lassign $chosen parent length estimate
+    if {$buffer eq ""} {
+      set buffer [odb::dbInst_create $block $sram_buffer_master "port_clock_buffer_$index"]
+      set net [odb::dbNet_create $block "port_clock_$index"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $net
+      $pin disconnect
+      $pin connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr index
+    } else {
+      $pin disconnect
+      $pin connect $parent
+    }
+    puts [format "pass %d, %s: %d port registers %.1f ps off the mean, clock from %s, %.1f um away, estimated at %.1f ps against %.1f" \
+      $pass $pin_name [llength $values] $offset [$parent getName] $length $estimate $goal]
+    incr moved
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set offsets [port_register_offsets $scan(core_clock) $skipped_ports]
+  set worst 0.0
+  set worst_name ""
+  foreach {name offset} $offsets {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  puts [format "pass %d: %d clock pins changed, %d port clock buffers, %d delay buffers; %d port registers, worst %.1f ps off the mean at %s" \
+    $pass $moved $index $delays [dict size $offsets] $worst $worst_name]
+  if {!$moved} {
+    break
+  }
+}
+
 report_worst_slack -max
 report_worst_slack -min
 
