@@ -115,10 +115,6 @@ set cts(sram_buffer) BUFx8_ASAP7_75t_L
 set cts(sram_reach) 150.0
 set cts(sram_buffer_delay) 30.0
 set cts(sram_wire_delay) 0.5
-set cts(port_window) 15.0
-set cts(port_passes) 4
-set cts(port_delay_buffer) BUFx4_ASAP7_75t_L
-set cts(port_delay_step) 20.0
 
 # detailed route
 # run 05's first detailed-route pass took 71 minutes at six threads and left 31,248 markers, 18,278 of them on M2,
