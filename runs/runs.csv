@@ -12,3 +12,7 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 05,2cf5e7d,clock tree,-38.9,-49.4,10.05,,,,19846,486 hold buffers; SRAM clocks 366 to 392 ps against a mean of 368 ps
 05,2cf5e7d,global route,0.1,,10.04,0,,,19874,after repair on global-route parasitics; -64.7 and -0.9 ps before it
 05,4ecb6af,detailed route,,,,,31248,,,markers after the first pass of 71 minutes; stopped in the second pass at the end of the session
+06,fb19686,detailed route,,,,0,0,,,fresh guides with M2 0.5 and M3 0.35; 12 threads; 7 passes in 2 h 59 min; 26243 markers after the first; 814106 um
+06,fb19686,sign-off,-77.9,-1705,-10.1,,248,75473,11302,whole signoff run; FAIL in drc slack clocks electrical; drc counts the judged markers of 76 of 378 windows
+07,b3dcf39,clock tree,-48.9,-332,10.0,,,,19862,trial 3 of the port-register clock balance; worst port register -44.5 ps off the mean; 1389 hold cells in all
+07,b3dcf39,global route,-41.0,-1600,-55.1,0,,,,trial 3 after repair; not routed

@@ -4,67 +4,63 @@ nabeul-agg keeps running statistics of two binary64 variables for each 32-bit ke
 slot by Welford's step, partial states from other units are merged by Chan's formula, and a finalize
 command turns every occupied slot into means, variances, correlation and a regression line. The
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
-banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Its first full
-pass (run 05) reached detailed routing, and the whole sign-off run on a routed database is open.
+banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Run 06 is its first
+routed design: the whole sign-off run on it gave SIGNOFF FAIL, with drc, slack, clocks and electrical
+failing and every miss listed in signoff/pending (runs/06_first_signoff.rst).
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
-The picture shows the placed design of run 02, from before RTL freeze: bank 0 in the north-west
-corner, bank 1 in the north-east corner, the arithmetic between them and the port logic in the
-south strip. The routed picture comes with the first finished route.
+The picture shows run 06's routed design: bank 0 in the north-west corner, bank 1 in the north-east
+corner, the arithmetic between them and the port logic in the south strip.
 
 ## Targets and results
 
-Figures come from run 05 (`make handoff` with the flow of commits 938dd92, 2cf5e7d and 4ecb6af,
-runs/05_first_route.rst) unless the row says otherwise. Timing figures there are the flow's own,
-on placement or global-route parasitics, and not sign-off's. The function checks of sign-off ran
-on run 05's global-route database, whose netlist the detailed route does not change, and so did
-the own scan, reset, power and Vt checks. Coverage and mutants come from `make signoff-function` on commit f478bb8's RTL.
+Figures come from run 06 (`make handoff` with the flow of commit fb19686, then
+`signoff run signoff/nabeul_agg.toml -j 8 --record` and `make own-checks`, runs/06_first_signoff.rst)
+unless the row says otherwise. Coverage and mutants come from the same sign-off run.
 
 | target | required | measured | state |
 |---|---|---|---|
-| clock, SS corner | 1.176 ns | setup WNS -38.9 ps after the clock tree, +0.1 ps after repair on global routes | open: not routed; one path from `result_ready` misses |
-| hold, FF corner | 8 ps uncertainty | +10.0 ps after repair on global routes | open: not routed |
-| throughput | at most 10 cycles per record | 8.000 (bench run `test=workload`) | met on RTL |
-| bit-exact results | model and RTL agree | all 11 bench runs pass; gatesim, equiv and rtl pass on the netlist | met |
-| coverage | 90% lines and branches | 100% of lines, 99.4% of branches | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30 and 20 of 20, one survivor listed below | met |
-| clock crossings | listed and synchronized | crossings passed, three schemes | met on the netlist |
-| placed cells | about 50,000 | 72,057 without taps at placement | open: 44% above plan |
-| outline | 2:1 at 53% | 261.90 x 130.95 um die, 52.9% at floorplan, frozen | met |
-| routability | no overflow, clean route | 0 overflow at global route; 31,248 markers after the first detailed-route pass | open |
-| SLVT share | at most 32% | 0.43% after global route (326 of 75,473 cells; LVT 83.9%, RVT 15.7%) | met before routing |
-| scan | 9 chains, 0 to 7 within 10% | 1,420 or 1,421 flops on chains 0 to 7, 366 on chain 8; shift simulation passes | met on the netlist |
-| reset | no control output unknown after reset | four-state simulation passes with rst_n at 40 ns | met on the netlist |
-| idle power | at most 15% of full load | 11.6%, TT, without parasitics | estimate |
-| quarter-load power | at most 40% of full load | 34.3%, TT, without parasitics | estimate |
-| static IR drop | 3% per rail | not measured | open |
-| DRC, LVS, antennas | clean | not run | open |
+| clock, SS corner | 1.176 ns | setup WNS -77.9 ps, 101 endpoints, TNS -1.705 ns | open, in signoff/pending |
+| hold | 8 ps uncertainty | -9.6 ps at FF (func), -10.1 ps at SS (shift), 1 to 3 endpoints | open, in signoff/pending |
+| throughput | at most 10 cycles per record | 8.000 (bench run `test=workload`) | met |
+| bit-exact results | model and RTL agree | bench, gatesim, equiv and rtl pass | met |
+| coverage | 90% lines and branches | coverage passes | met |
+| mutants | 26 of 30 and 14 of 20 | mutants passes, one survivor listed below | met |
+| clock crossings | listed and synchronized | crossings passes | met |
+| port-register skew | 58.8 ps of the mean | 106.4 ps at SS, 5 of 966 registers over | open, in signoff/pending |
+| electrical | Liberty and SDC limits | 154 pins over 320 ps slew at SS | open, in signoff/pending |
+| placed cells | about 50,000 | 75,473 with repair and tree cells | open: over plan |
+| outline | 2:1 at 53% | 261.90 x 130.95 um die, 58.7% after routing, frozen | met |
+| routability | no overflow, clean route | 0 overflow; 0 router markers; routing passes | met |
+| DRC | clean | 198 M6.W.2 and 50 V7.M7.EN.1 markers in 76 of 378 windows | open, in signoff/pending |
+| LVS | clean | lvs passes (metal traced to cell pins; ASAP7 has no device deck) | met |
+| static IR drop | 3% per rail | 0.66% (4.6 mV) | met |
+| power | sign-off power | 57.53 mW, 44.57 mW of it the macros' | measured |
+| idle power | at most 15% of full load | 11.50%, TT, with SPEF | met (own check) |
+| quarter-load power | at most 40% of full load | 34.26%, TT, with SPEF | met (own check) |
+| SLVT share | at most 32% | 0.43% (LVT 83.85%, RVT 15.72%) | met (own check) |
+| scan | 9 chains, 0 to 7 within 10% | shift simulation passes, 0 wrong bits | met (own check) |
+| reset | no control output unknown after reset | four-state simulation passes | met (own check) |
 
 ## Open items
 
-- The whole sign-off run on a routed database is not done. The detailed route of run 05 was still
-  in its second pass at the end of the working session, after 31,248 markers in the first.
-  Timing, clock and port skew, electrical rules, power, IR drop, DRC and LVS are therefore not
-  judged yet, and there is no GDS, SPEF or hand-off view of the frozen design.
-- One setup path misses after the clock tree by 38.9 ps: `result_ready` reaches the enable of the
-  result output register's clock gate, whose clock arrives early. `result_ready` is not registered
-  at the pin, which the RTL freeze kept.
-- The register clock latency spreads from 276 to 487 ps at SS, which is likely to fail the
-  port-register skew limit of sign-off once it is judged.
-- The design holds 69,208 cells after synthesis and 72,057 at placement, against a plan of about
-  50,000. The issue interval moves the count by under 2% (runs/01_trial_synthesis.rst), so it
-  stays at 8.
+- signoff/pending lists the seven misses of run 06 with their figures: setup at SS, hold in both
+  modes, port-register skew, slew and two DRC rules of the power grid's M5-to-M8 via stacks. The
+  next run is an ECO stage on the routed database and a grid with narrower via stacks.
+- The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst).
+  Its code is on the branch trial/port-balance, not on main, because trials 2 and 3 left hold at
+  -55 ps after the global route.
+- The design holds 69,202 cells after synthesis and 75,473 placed, against a plan of about 50,000.
 - The issue interval is legal from 8 to 10, not 6 to 10: the mean loop takes 8 cycles with the
   operand registers at both units (doc/specification.rst, section Issue frame).
-- The power ratios are estimates on the global-route netlist without parasitics; the script that
-  makes them requires the SPEF of the routed design for a final figure.
 - A mutant survives that inverts `scan_enable` at the test pin of the merge input register's clock
   gate. It keeps that gate open, so the input registers load in every cycle, but the skid buffer
   reads them only at the edge after an accepted beat, when both hold the same beat. No output can
   show it; it costs only power.
 - The four-state reset simulation covers idle inputs and one `ring_clk` phase, and the scan shift
   simulation has no delays, so shift timing rests on sign-off's shift mode.
+- The drc check judged 76 of the die's 378 windows; the whole die has not been run.
 
 ## Build and test
 
@@ -76,8 +72,8 @@ and scan check (with its bad-input cases), and `signoff run --early` on the plac
 `make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
 sign-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
 simulation through all nine chains, the four-state simulation after reset, the idle and quarter-load
-power ratios and the Vt mix, each followed by the bad inputs that it must reject. It takes several
-hours on six threads, most of it in the detailed route. `make handoff` stops after the views: GDS,
+power ratios and the Vt mix, each followed by the bad inputs that it must reject. In run 06 the detailed route took 2 hours 59 minutes on 12 threads and
+the sign-off command 43 minutes on 8. `make handoff` stops after the views: GDS,
 netlist, LEF, a Liberty model per corner, SPEF per corner and both SDC files, in
 build/nabeul_agg/handoff/. Every stage writes a checkpoint and is redone only when the content of
 its inputs changes.
