@@ -74,6 +74,7 @@
       "+test=core_reset",
       "+test=merge_reset",
       "+test=ring_reset",
+      "+test=reset_sweep",
       "+test=workload",
       "+test=idle",
       "+test=quarter"

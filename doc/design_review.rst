@@ -49,7 +49,8 @@ test or run marked pending does not exist yet.
        in-flight entry survives to be forwarded into the next record.
      - serious
      - Every clock-gate enable includes the synchronous reset.
-     - ``core_reset``, the case after a scan shift pending
+     - ``core_reset`` (each cycle of the issue frame), ``reset_sweep`` (a scan shift with
+       same-key records in flight, then ``rst_n`` alone or both resets)
    * - DR6
      - After a reset of this unit alone the collector starts counting at the sender's second
        beat, and every later partial state is shifted by one beat.
@@ -90,7 +91,8 @@ test or run marked pending does not exist yet.
        infinite.
      - minor
      - The correlation divides by sqrt(m2_x) × sqrt(m2_y).
-     - ``arith`` (tiny operands), the case of m2 = 1e-160 pending
+     - ``arith`` (m2_x = m2_y = 1e-160 from a partial state and from records, checked against
+       the model)
    * - DR12
      - A registered ready stays at 1 for the first edge of a reset, so a transfer completes into
        logic that is being reset.
@@ -102,7 +104,8 @@ test or run marked pending does not exist yet.
      - minor
      - Each sender's acknowledge synchronizer resets to the value that cannot complete a
        handshake, and each reset has a minimum length.
-     - ``core_reset``, ``ring_reset``
+     - ``core_reset``, ``ring_reset``, ``reset_sweep`` (each reset in each cycle of the transfers
+       after a core reset)
    * - DR14
      - One clear write per frame takes 256 frames instead of 256 cycles.
      - minor

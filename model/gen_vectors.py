@@ -37,6 +37,7 @@ PASS = 0x14
 WINDOW = 0x15
 ALTERNATE = 0x16
 LIMIT = 0x17
+SCAN = 0x18
 
 # driver modes
 FULL = 0
@@ -348,6 +349,17 @@ class Script:
         self.collector.reset()
         self.pending_seed = None
 
+    # a shift of the core chains alone is followed by rst_n alone, a shift of every chain by both resets
+    def scan_reset(self, delay, cycles, core_only, ring_delay_ps=0):
+        self.emit(SCAN, flags=int(core_only), arg=cycles, word=delay,
+                  data=(ring_delay_ps << 64) | (RING_RESET_PS << 32) | CORE_RESET_PS)
+        if not core_only:
+            self.ring_seed = 0
+            self.ignored = 0
+        self.model.reset(self.ring_seed)
+        self.collector.reset()
+        self.pending_seed = None
+
     # building blocks
 
     def random_records(self, keys, count, low=-20, high=20):
@@ -581,6 +593,29 @@ def arith_run():
     script.finalize()
     script.drain()
     script.counters()
+
+    # m2_x * m2_y is 1e-320 and flushes to zero, so a correlation taken from the product would be infinite
+    script.comment("correlation with m2_x = m2_y = 1e-160")
+    tiny = fp64.from_float(1e-160)
+    assert fp64.is_zero(fp64.fma(tiny, tiny, fp64.NEG_ZERO))
+    merged = script.new_key()
+    state = agg.pack_merge(merged, 4, fp64.from_float(0.5), fp64.from_float(-0.25), tiny, tiny,
+                           fp64.from_float(0.6e-160))
+    script.send(merges=[script.framed(state)])
+    half = fp64.from_float((0.5e-160) ** 0.5)
+    same = script.new_key()
+    opposite = script.new_key()
+    records = [(same, half, half), (same, fp64.neg(half), fp64.neg(half)),
+               (opposite, half, fp64.neg(half)), (opposite, fp64.neg(half), half)]
+    script.send(records)
+    for key, correlation in ((merged, 0.6), (same, 1.0), (opposite, -1.0)):
+        slot = script.model.slots[script.model.slot_of(key)]
+        assert fp64.is_zero(fp64.fma(slot.m2_x, slot.m2_y, fp64.NEG_ZERO))
+        product = fp64.fma(fp64.sqrt(slot.m2_x), fp64.sqrt(slot.m2_y), fp64.NEG_ZERO)
+        assert abs(fp64.to_float(fp64.div(slot.c_xy, product)) - correlation) < 1e-12
+    script.finalize()
+    script.drain()
+    script.counters()
     return script
 
 
@@ -693,6 +728,18 @@ def backpressure_run():
         script.finalize()
         script.drain()
         script.counters()
+
+    script.comment("a walk over 12 occupied slots with result_ready low, so that it waits for room")
+    script.ready(READY_HIGH)
+    keys = [script.new_key() for _ in range(12)]
+    script.send(script.random_records(keys, 24))
+    script.ready(READY_LOW)
+    script.finalize()
+    script.emit(WAIT, word=3000)
+    script.read(ADDRESS["STATUS"], BUSY | FINALIZING, BUSY | FINALIZING)
+    script.ready(READY_HIGH)
+    script.drain()
+    script.counters()
     return script
 
 
@@ -1041,6 +1088,76 @@ def ring_reset_run():
     return script
 
 
+def reset_sweep_run():
+    script = Script("reset_sweep", 2000000)
+    generator = script.random
+
+    script.set_seed(generator.getrandbits(32))
+    for core_only, delay in ((True, 20), (True, 37), (False, 29), (False, 44)):
+        script.comment("scan shift of %s chains %d cycles after same-key records, then %s" %
+                       ("the core" if core_only else "all", delay, "rst_n" if core_only else "both resets"))
+        key = script.new_key()
+        others = [script.new_key() for _ in range(2)]
+        records = script.random_records([key], 12) + script.random_records(others + [key], 6)
+        taken = {script.model.slot_of(item) for item in [key] + others}
+        merges = [script.framed(script.partial_state(script.new_key(taken))) for _ in range(3)]
+        script.send(records, merges, FULL, FULL, drain=False)
+        script.scan_reset(delay, 100, core_only, generator.randint(0, 9999))
+        slot = script.model.slot_of(key)
+        newcomer = script.key_in_slot(slot)
+        script.send([(newcomer, normal_value(generator), normal_value(generator)),
+                     (key, normal_value(generator), normal_value(generator))])
+        script.counters()
+        script.probe()
+    script.finalize()
+    script.drain()
+    script.counters()
+
+    # The status transfer starts as the core leaves reset, and the ring sends SEED again once a
+    # snapshot shows no seed loaded. SEED reaches the core 40 to 100 cycles after the release, so
+    # these resets meet every cycle of both transfers.
+    script.set_seed(generator.getrandbits(32))
+    for group in range(0, 128, 16):
+        script.comment("rst_n %d to %d cycles after the core leaves reset" % (group, group + 15))
+        script.core_reset(generator.randint(0, 20), generator.randint(40, 960))
+        for cycles in range(group, group + 16):
+            script.core_reset(cycles, generator.randint(40, 960))
+        script.probe()
+        script.counters()
+    script.finalize()
+    script.drain()
+
+    # the seed written just before the core reset is the one sent after it, unless the ring reset
+    # comes first and sends 0
+    for cycles in range(14):
+        script.comment("ring_rst_n %d ring cycles after the core leaves reset" % cycles)
+        value = generator.getrandbits(32)
+        script.emit(RING_WRITE, flags=1, arg=ADDRESS["SEED"], word=value)
+        script.ring_seed = value
+        script.core_reset(generator.randint(0, 20), generator.randint(40, 960))
+        script.ring_reset(cycles, generator.randint(20, 980), flags=RESET_STATUS)
+        script.ring_settled()
+        script.probe()
+        script.counters()
+
+    for ring_delay_ps in (0, 1300, 4100, 7700, 9400):
+        script.comment("both resets at their minimum length, ring reset %d ps after the core reset" % ring_delay_ps)
+        slots = script.free_slots(20)
+        record_keys = [script.key_in_slot(slot) for slot in slots[:10]]
+        merge_keys = [script.key_in_slot(slot) for slot in slots[10:]]
+        records = script.random_records(record_keys, 60)
+        merges = [script.framed(script.partial_state(generator.choice(merge_keys))) for _ in range(8)]
+        script.send(records, merges, FULL, FULL, drain=False)
+        script.both_reset(generator.randint(30, 300), ring_delay_ps)
+        script.probe()
+        script.read(ADDRESS["SEED"], 0)
+        script.counters()
+    script.finalize()
+    script.drain()
+    script.counters()
+    return script
+
+
 def load_run(name, count, mode, window_kind, first, last, pool):
     script = Script(name, 2000000, pass_mode=0)
     generator = script.random
@@ -1072,6 +1189,7 @@ RUNS = {
     "core_reset": core_reset_run,
     "merge_reset": merge_reset_run,
     "ring_reset": ring_reset_run,
+    "reset_sweep": reset_sweep_run,
     "workload": lambda: load_run("workload", 2500, FULL, 0, 200, 2300, 200),
     "quarter": lambda: load_run("quarter", 600, QUARTER, 2, 50, 550, 120),
     "idle": idle_run,

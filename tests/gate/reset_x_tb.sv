@@ -11,6 +11,16 @@ module reset_x_tb;
   logic ring_rst_n = 1'b0;
   logic pass_in_valid = 1'b0;
 
+  // data inputs, unknown with +unknown_data while every valid stays 0
+  logic [31:0] record_key = '0;
+  logic [63:0] record_x = '0;
+  logic [63:0] record_y = '0;
+  logic [127:0] merge_data = '0;
+  logic merge_last = 1'b0;
+  logic [255:0] pass_in_data = '0;
+  logic [7:0] pass_in_side = '0;
+  logic [47:0] ring_in_frame = '0;
+
   logic record_ready;
   logic merge_ready;
   logic result_valid;
@@ -51,28 +61,28 @@ module reset_x_tb;
     .ring_rst_n(ring_rst_n),
     .record_valid(1'b0),
     .record_ready(record_ready),
-    .record_key(32'b0),
-    .record_x(64'b0),
-    .record_y(64'b0),
+    .record_key(record_key),
+    .record_x(record_x),
+    .record_y(record_y),
     .merge_valid(1'b0),
     .merge_ready(merge_ready),
-    .merge_data(128'b0),
-    .merge_last(1'b0),
+    .merge_data(merge_data),
+    .merge_last(merge_last),
     .result_valid(result_valid),
     .result_ready(1'b1),
     .result_data(result_data),
     .result_kind(result_kind),
     .result_last(result_last),
     .pass_in_valid(pass_in_valid),
-    .pass_in_data(256'b0),
-    .pass_in_side(8'b0),
+    .pass_in_data(pass_in_data),
+    .pass_in_side(pass_in_side),
     .pass_credit_out(pass_credit_out),
     .pass_out_valid(pass_out_valid),
     .pass_out_data(pass_out_data),
     .pass_out_side(pass_out_side),
     .pass_credit_in(1'b0),
     .ring_in_valid(1'b0),
-    .ring_in_frame(48'b0),
+    .ring_in_frame(ring_in_frame),
     .ring_out_valid(ring_out_valid),
     .ring_out_frame(ring_out_frame),
     .scan_enable(1'b0),
@@ -139,6 +149,16 @@ module reset_x_tb;
     if ($test$plusargs("unknown_input")) begin
       pass_in_valid = 1'bx;
     end
+    if ($test$plusargs("unknown_data")) begin
+      record_key = 'x;
+      record_x = 'x;
+      record_y = 'x;
+      merge_data = 'x;
+      merge_last = 1'bx;
+      pass_in_data = 'x;
+      pass_in_side = 'x;
+      ring_in_frame = 'x;
+    end
     if (!$value$plusargs("clk_period=%d", clk_period) || !$value$plusargs("ring_period=%d", ring_period)
         || !$value$plusargs("core_reset=%d", core_reset) || !$value$plusargs("ring_reset=%d", ring_reset)) begin
       $display("FAIL: clock periods and reset lengths must be given");
@@ -162,7 +182,8 @@ module reset_x_tb;
 
     $display("reset: rst_n low for %0d ps, ring_rst_n low for %0d ps from time 0 and an unknown state",
              core_reset, ring_reset);
-    $display("reset: first ring_clk edge at %0d ps", ring_first_edge);
+    $display("reset: first ring_clk edge at %0d ps, data inputs %0s", ring_first_edge,
+             $test$plusargs("unknown_data") ? "unknown" : "0");
     fork
       #(core_reset) rst_n = 1'b1;
       #(ring_reset) ring_rst_n = 1'b1;

@@ -22,6 +22,11 @@ VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 # to keep the flops on deeper clock branches from sampling the new value of a flop before them.
 CLOCK_TO_OUTPUT_NS = 0.02
 
+# The reset check runs once for each of these first ring_clk edges, in ps, which spread the ring
+# reset over one ring_clk period against the core reset. The first run keeps every input at 0, and
+# the others leave the data inputs unknown behind valids of 0.
+RESET_RUNS = ((6300, False), (900, True), (3400, True), (8800, True), (9900, True))
+
 COMPILE_TIMEOUT = 3600
 SIMULATION_TIMEOUT = 7200
 
@@ -326,7 +331,8 @@ def run(command, log, timeout):
             raise CheckError(f"{command[0]} ran past {timeout} s, see {log}")
 
 
-def simulate(check, netlist_path, library, directory, plusargs):
+# each run is a list of plusargs, and its log is numbered after the first
+def simulate(check, netlist_path, library, directory, runs):
     binary = directory / "simulation.vvp"
     top = BENCHES[check].stem
     started = time.monotonic()
@@ -335,19 +341,23 @@ def simulate(check, netlist_path, library, directory, plusargs):
     compiled = time.monotonic()
     if status != 0:
         raise CheckError(f"iverilog failed, see {directory / 'compile.log'}")
-    log = directory / "simulation.log"
-    status = run(["vvp", "-n", binary] + plusargs, log, SIMULATION_TIMEOUT)
-    finished = time.monotonic()
-    print(f"compile {compiled - started:.0f} s, simulation {finished - compiled:.0f} s")
-    lines = log.read_text().splitlines()
-    for line in lines:
-        if line.startswith(("FAIL", "PASS", "chain", "reset", "first", "readies")):
-            print(line)
-    if status != 0:
-        raise CheckError(f"vvp exited with {status}, see {log}")
-    failures = [line for line in lines if line.startswith("FAIL")]
-    if not failures and not any(line.startswith("PASS") for line in lines):
-        raise CheckError(f"the simulation ended without a result, see {log}")
+    print(f"compile {compiled - started:.0f} s")
+
+    failures = []
+    for index, plusargs in enumerate(runs):
+        log = directory / ("simulation.log" if index == 0 else f"simulation{index + 1}.log")
+        begun = time.monotonic()
+        status = run(["vvp", "-n", binary] + plusargs, log, SIMULATION_TIMEOUT)
+        print(f"simulation {index + 1} of {len(runs)}: {time.monotonic() - begun:.0f} s")
+        lines = log.read_text().splitlines()
+        for line in lines:
+            if line.startswith(("FAIL", "PASS", "chain", "reset", "first", "readies")):
+                print(line)
+        if status != 0:
+            raise CheckError(f"vvp exited with {status}, see {log}")
+        if not any(line.startswith(("FAIL", "PASS")) for line in lines):
+            raise CheckError(f"the simulation ended without a result, see {log}")
+        failures.extend(line for line in lines if line.startswith("FAIL"))
     return failures
 
 
@@ -373,7 +383,7 @@ def check_scan(netlist, kit, directory, fault, plusargs):
     chain_file.write_text("".join(f"{len(chain.flops):08x}\n{chain.parity:08x}\n" for chain in chains))
     library = directory / "cells.v"
     kit.write_library(netlist.cells() - {"fakeram_256x128"}, library)
-    return simulate("scan", netlist_path, library, directory, plusargs + [f"+chains={chain_file}"]), expected
+    return simulate("scan", netlist_path, library, directory, [plusargs + [f"+chains={chain_file}"]]), expected
 
 
 def reset_plusargs():
@@ -395,13 +405,18 @@ def check_reset(netlist, kit, directory, fault, plusargs):
     netlist_path = netlist.path
     expected = None
     plusargs = plusargs + reset_plusargs()
+    runs = [plusargs + [f"+ring_first_edge={edge}"] + (["+unknown_data"] if unknown else [])
+            for edge, unknown in RESET_RUNS]
+
+    # a fault shows in any run, so only the first is simulated
     if fault is not None:
         netlist_path, expected = fault_netlist(fault, netlist, kit, None, directory)
+        runs = runs[:1]
         if fault == "input":
-            plusargs.append("+unknown_input")
+            runs[0].append("+unknown_input")
     library = directory / "cells.v"
     kit.write_library(netlist.cells() - {"fakeram_256x128"}, library)
-    return simulate("reset", netlist_path, library, directory, plusargs), expected
+    return simulate("reset", netlist_path, library, directory, runs), expected
 
 
 def main():
