@@ -79,6 +79,12 @@ $(BUILD)/pdn.odb: $(BUILD)/keys/pdn.key $(BUILD)/floorplan.odb
 
 pdn: $(BUILD)/pdn.odb
 
+# the grid alone, macros and taps with it, streamed and judged by sign-off's drc before any routing
+.PHONY: grid-check
+grid-check: $(BUILD)/pdn.odb
+	$(OPENROAD) flow/grid_check.tcl $(call run_log,grid_check)
+	signoff run signoff/$(DESIGN).toml --only drc -D layout=$(BUILD)/grid --out build/signoff/grid
+
 # scan
 $(BUILD)/keys/scan.key: $(BUILD)/keys/pdn.key FORCE
 	$(call write_key,$< flow/scan.tcl,kit|scan)

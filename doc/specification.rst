@@ -558,10 +558,12 @@ Power grid
 
 M1 and M2 follow-pin rails feed the cells. M5 straps cross the rails and the macros' M4 supply
 pins. An M8 and M9 mesh carries power across the block, and the M9 straps are the block's supply
-pins. M6 and M7 carry no straps. Every via stack from M8 down to M5 still blocks about 25 M6 tracks
-under its strap. The M8 pitch over the banks is at least 15 um, so at most six straps cross a bank,
-and with 150 blocked tracks M6 over a bank stays near 52% of its 1,312 tracks. The tracks taken by
-the stacks are counted in the routing budget.
+pins. M6 and M7 carry no straps. A via stack from M8 down to M5 gives its M6 and M7 pads the
+height of the M8 strap, across the preferred direction of M6, where the design rules allow at most
+640 nm. The M8 straps are therefore 0.544 um wide and 1.6 um on M9, both at a pitch of 16.2 um.
+Every stack blocks about 10 M6 tracks under its strap. The M8 pitch over the banks is at least
+15 um, so at most six straps cross a bank, and with 60 blocked tracks M6 over a bank stays near
+46% of its 1,312 tracks. The tracks taken by the stacks are counted in the routing budget.
 
 Static IR drop must stay under 3% of 0.63 V, which is 18.9 mV, on each of VDD and VSS, with each
 macro counted at 5 mW. The six macros alone draw about 48 mA. The block is hardened flat, so its

@@ -73,7 +73,9 @@ set pdn(m5_width) 0.12
 set pdn(m5_spacing) 0.072
 set pdn(m5_pitch) 5.4
 set pdn(m5_offset) 2.7
-set pdn(m8_width) 1.6
+# the M5-to-M8 via stacks take the M8 strap's width as the height of their M6 and M7 pads, and the deck allows
+# M6 640 nm across its direction, so the M8 straps are 0.544 um, the widest M6 width in the deck's table below that
+set pdn(m8_width) 0.544
 set pdn(m8_spacing) 1.6
 set pdn(m8_pitch) 16.2
 set pdn(m8_offset) 5.0

@@ -1,6 +1,9 @@
 include = "signoff/nabeul_agg.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/nabeul_agg"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
@@ -12,8 +15,8 @@ to_ns = "steady_end_ns"
 
 [files]
 synth = "build/nabeul_agg/synth.v"
-odb = "build/nabeul_agg/final.odb"
-gds = "build/nabeul_agg/final.gds"
+odb = "$layout/final.odb"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
