@@ -159,7 +159,7 @@ $(BUILD)/cts.odb: $(BUILD)/keys/cts.key $(BUILD)/place.odb
 cts: $(BUILD)/cts.odb
 
 $(BUILD)/keys/global_route.key: $(BUILD)/keys/cts.key FORCE
-	$(call write_key,$< flow/global_route.tcl,kit|placement)
+	$(call write_key,$< flow/global_route.tcl,kit|placement|detailed route)
 
 $(BUILD)/global_route.odb: $(BUILD)/keys/global_route.key $(BUILD)/cts.odb
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/global_route.tcl $(call run_log,global_route)
@@ -167,7 +167,7 @@ $(BUILD)/global_route.odb: $(BUILD)/keys/global_route.key $(BUILD)/cts.odb
 global-route: $(BUILD)/global_route.odb
 
 $(BUILD)/keys/route.key: $(BUILD)/keys/global_route.key FORCE
-	$(call write_key,$< flow/detail_route.tcl constraints/nabeul_agg.func.sdc,kit|placement|detailed route|libraries)
+	$(call write_key,$< flow/detail_route.tcl,kit|detailed route)
 
 $(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
 	$(OPENROAD) flow/detail_route.tcl $(call run_log,detail_route)

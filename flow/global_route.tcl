@@ -28,9 +28,13 @@ source $kit(rc)
 set_dont_use $place(dont_use)
 
 # layers
-# signals stay on M2 to M7 as in the kit's own flow, because M1 holds the rails and the cell pins, and M8 and M9 carry only power
+# signals stay on M2 to M7 as in the kit's own flow, because M1 holds the rails and the cell pins, and M8 and M9 carry only power.
+# the detailed router follows these guides, so the derating of M2 and M3 that it needs is set here
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 set_global_routing_layer_adjustment $place(signal_layers) $place(layer_adjustment)
+foreach {layer adjustment} $route(layer_adjustments) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # global route
 # an overflow stops the stage here with its congestion map, ahead of a detailed route that could not finish clean
@@ -48,21 +52,24 @@ report_worst_slack -min
 report_tns -min
 
 # timing repair on routed estimates
-set setup_margin 0
-set hold_margin 10
-set max_utilization 75
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+# the margins cover what run 06 lost between these estimates and its extracted wires
+repair_design -slew_margin $route(slew_margin) -max_utilization $route(max_utilization)
+repair_timing -setup -setup_margin $route(setup_margin) -max_utilization $route(max_utilization)
 # the kit bars its delay cells, but each one here stands for three to five buffers at the packed port
 # registers in the south-west corner, where buffers alone overflowed the global route
 unset_dont_use [get_lib_cells $place(hold_cells)]
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $route(hold_margin) -max_utilization $route(max_utilization)
 set_dont_use [get_lib_cells $place(hold_cells)]
 detailed_placement
 check_placement -verbose
 
+# global route of the repaired placement
+# FastRoute's incremental mode stalled on this many changes, so the guides for the detailed router come from a fresh route
+global_route -congestion_report_file $build_dir/reports/route_congestion_repair.rpt -verbose
+write_guides $build_dir/route.guide
+
 # reports
-estimate_parasitics -placement
+estimate_parasitics -global_routing
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_global_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} -digits 1 > $build_dir/reports/route_global_hold.rpt
 report_worst_slack -max

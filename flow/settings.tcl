@@ -124,6 +124,10 @@ set cts(sram_wire_delay) 0.5
 # more derating on M2 and M3 moved 23% of M2's demand upwards with no overflow
 set route(threads) 12
 set route(layer_adjustments) {M2 0.5 M3 0.35}
+set route(slew_margin) 20
+set route(setup_margin) 60
+set route(hold_margin) 10
+set route(max_utilization) 75
 
 # libraries
 proc read_libraries {} {
