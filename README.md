@@ -58,8 +58,9 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
   gate. It keeps that gate open, so the input registers load in every cycle, but the skid buffer
   reads them only at the edge after an accepted beat, when both hold the same beat. No output can
   show it; it costs only power.
-- The four-state reset simulation covers idle inputs and one `ring_clk` phase, and the scan shift
-  simulation has no delays, so shift timing rests on sign-off's shift mode.
+- The four-state reset simulation runs at five `ring_clk` phases with every valid at 0, four of
+  them with unknown data inputs, but it has no traffic. The scan shift simulation has no delays,
+  so shift timing rests on sign-off's shift mode.
 - The drc check judged 76 of the die's 378 windows; the whole die has not been run.
 
 ## Build and test
@@ -68,6 +69,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 unit benches of the arithmetic, ring and pass-through, `signoff run --only
 lock,design,bench,coverage,mutants`, the flow from synthesis through global placement, the floorplan
 and scan check (with its bad-input cases), and `signoff run --early` on the placed database.
+`.ci/run` runs these parts four at a time (`make -j 4`), so the placement flow runs beside the
+benches and the mutants.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
 sign-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
@@ -93,5 +96,5 @@ OpenROAD-flow-scripts under `$FLOW_HOME`. Only SIGNOFF PASS from `signoff` count
 | constraints/ | SDC for the func and shift modes |
 | flow/ | Yosys and OpenROAD scripts, one per stage, their settings, and the power ratio and Vt mix scripts |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| doc/ | specification, interface, design review and integration notes |
+| doc/ | specification, interface, design review, test plan and integration notes |
 | runs/ | table of runs, the records of runs that decided something, and report excerpts |
