@@ -65,8 +65,9 @@ test or run marked pending does not exist yet.
      - The divider takes one operation per frame and returns it a fixed number of frames later,
        with more than one operation in flight.
      - ``workload`` (cycles per record), ``arith`` (same key back to back), and run 02 of the
-       run records (placement meets setup at SS with ideal clocks, divider included); routed
-       timing pending
+       run records (placement meets setup at SS with ideal clocks, divider included), and run
+       06's sign-off timing (routed, extracted), where the divider's worst endpoint meets setup
+       at SS by 6.7 ps
    * - DR8
      - The 534 wires of the outer macros and the 292 record and merge operands would share the
        1,312 M6 tracks over a bank with the M8 via stacks.
@@ -116,7 +117,9 @@ test or run marked pending does not exist yet.
      - minor
      - Stage and port budgets are restated from the library figures, about 965 ps per stage and
        510 ps from a record pin.
-     - port budget check of the sign-off run, pending
+     - run 06's sign-off timing in func: every port path meets its budget at SS, TT and FF,
+       the least setup slack 4.7 ps (``result_ready`` to the output clock gate at SS) and the
+       least hold slack 10.0 ps (``pass_in_valid`` at FF)
    * - DR16
      - Hold buffers at the 828 SRAM inputs and from scan repair add several thousand cells after
        placement, which the cell count left out.
