@@ -77,7 +77,18 @@ Power
 =====
 
 The supply pins are the M9 straps of VDD and VSS. The chip connects its own grid to them from
-above. Static IR drop inside the block is held below 3% of 0.63 V on each rail, measured from the
+above.
+
+======= ========== ========= ======= =====================================
+layer   direction  width     pitch   first straps from the die's corner
+======= ========== ========= ======= =====================================
+M9      vertical   1.6 um    16.2 um VSS at x = 4.74 um, VDD at 7.94 um
+M8      horizontal 0.544 um  16.2 um VSS at y = 5.268 um, VDD at 7.412 um
+======= ========== ========= ======= =====================================
+
+Each position is the strap's west or south edge.
+
+Static IR drop inside the block is held below 3% of 0.63 V on each rail, measured from the
 M9 pins with each macro counted at 5 mW. The drops of the chip grid and of the block add, so the
 chip's own share of its IR-drop limit must be met at the block's M9 pins.
 
