@@ -148,7 +148,7 @@ clean-flow:
 FORCE:
 
 # clock tree, routing and the final views
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 
 $(BUILD)/keys/cts.key: $(BUILD)/keys/place.key FORCE
 	$(call write_key,$< flow/cts.tcl constraints/nabeul_agg.func.sdc,kit|floorplan|scan|placement|clock tree)
@@ -174,10 +174,22 @@ $(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
 
 route: $(BUILD)/route.odb
 
-$(BUILD)/keys/finish.key: $(BUILD)/keys/route.key FORCE
+# engineering change on the routed database: extraction, repairs, incremental route
+$(BUILD)/keys/eco.key: $(BUILD)/keys/route.key FORCE
+	$(call write_key,$< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc constraints/nabeul_agg.shift.sdc,kit|scan|placement|clock tree|detailed route|engineering change|libraries)
+
+$(BUILD)/eco.odb: $(BUILD)/keys/eco.key $(BUILD)/route.odb
+	$(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract)
+	CORNER=slow $(OPENROAD) flow/eco_shift.tcl $(call run_log,eco_shift_slow)
+	CORNER=fast $(OPENROAD) flow/eco_shift.tcl $(call run_log,eco_shift_fast)
+	$(OPENROAD) flow/eco.tcl $(call run_log,eco)
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/keys/finish.key: $(BUILD)/keys/eco.key FORCE
 	$(call write_key,$< flow/finish.tcl flow/scripts/stream_gds.py,kit)
 
-$(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v &: $(BUILD)/keys/finish.key $(BUILD)/route.odb
+$(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v &: $(BUILD)/keys/finish.key $(BUILD)/eco.odb
 	$(OPENROAD) flow/finish.tcl $(call run_log,finish)
 
 finish: $(BUILD)/final.gds

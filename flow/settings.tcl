@@ -129,6 +129,23 @@ set route(setup_margin) 60
 set route(hold_margin) 10
 set route(max_utilization) 75
 
+# engineering change
+# repairs on the routed database's extracted parasitics; run 06 read setup 78 ps worse at sign-off than at global route
+set eco(threads) 12
+set eco(slew_margin) 10
+set eco(cap_margin) 10
+set eco(setup_margin) 10
+set eco(hold_margin) 5
+set eco(max_utilization) 75
+set eco(shift_hold_cell) HB2xp67_ASAP7_75t_L
+# run 06's sign-off timed rst_n 25 ps earlier against the synchronizer than this flow's shift session does
+set eco(shift_hold_margin) 25.0
+set eco(shift_hold_step) 15.0
+set eco(port_window) 40.0
+set eco(port_reach) 60.0
+set eco(port_delay_buffer) BUFx4_ASAP7_75t_L
+set eco(port_delay_step) 20.0
+
 # libraries
 proc read_libraries {} {
   global kit platform
