@@ -16,3 +16,6 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 06,fb19686,sign-off,-77.9,-1705,-10.1,,248,75473,11302,whole signoff run; FAIL in drc slack clocks electrical; drc counts the judged markers of 76 of 378 windows
 07,b3dcf39,clock tree,-48.9,-332,10.0,,,,19862,trial 3 of the port-register clock balance; worst port register -44.5 ps off the mean; 1389 hold cells in all
 07,b3dcf39,global route,-41.0,-1600,-55.1,0,,,,trial 3 after repair; not routed
+08,81cf664,power grid,,,,,0,,,grid alone with 0.544 um M8 straps; sign-off drc in 76 of 378 windows and in a second draw; 195 M6.W.2 and 49 V7.M7.EN.1 on the run 06 grid
+08,81cf664,global route,26.5,0,-0.4,0,,,19907,after repair with 60 ps setup margin and the fresh route on M2 0.5 and M3 0.35; -60.9 ps and -9.13 ns before repair
+08,291639c,change stage trial,-77.9,-1705,-9.6,,1282,,,on run 06's routed database; figures before repair; repairs reached +10.1 ps setup and +5.1 ps hold on their own estimates; 1282 router markers after three passes

@@ -5,8 +5,11 @@ slot by Welford's step, partial states from other units are merged by Chan's for
 command turns every occupied slot into means, variances, correlation and a regression line. The
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
 banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Run 06 is its first
-routed design: the whole sign-off run on it gave SIGNOFF FAIL, with drc, slack, clocks and electrical
-failing and every miss listed in signoff/pending (runs/06_first_signoff.rst).
+routed design: the whole sign-off run on it gave SIGNOFF FAIL in drc, slack, clocks and electrical
+(runs/06_first_signoff.rst). Run 08 answers those misses in the flow: a power grid whose via stacks
+meet the deck, repair with margins on the final route guides, and a change stage that repairs the
+routed database on its extracted parasitics (runs/08_grid_and_repairs.rst). Run 08 has reached the
+global route; its detailed route, change stage and sign-off run are next.
 
 ![routed layout](doc/layout.png)
 
@@ -23,7 +26,7 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
 |---|---|---|---|
 | clock, SS corner | 1.176 ns | setup WNS -77.9 ps, 101 endpoints, TNS -1.705 ns | open, in signoff/pending |
 | hold | 8 ps uncertainty | -9.6 ps at FF (func), -10.1 ps at SS (shift), 1 to 3 endpoints | open, in signoff/pending |
-| throughput | at most 10 cycles per record | 8.000 (bench run `test=workload`) | met |
+| throughput | at most 8 cycles per record | 8.000 (bench run `test=workload`) | met |
 | bit-exact results | model and RTL agree | bench, gatesim, equiv and rtl pass | met |
 | coverage | 90% lines and branches | coverage passes | met |
 | mutants | 26 of 30 and 14 of 20 | mutants passes, one survivor listed below | met |
@@ -33,7 +36,7 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
 | placed cells | about 50,000 | 75,473 with repair and tree cells | open: over plan |
 | outline | 2:1 at 53% | 261.90 x 130.95 um die, 58.7% after routing, frozen | met |
 | routability | no overflow, clean route | 0 overflow; 0 router markers; routing passes | met |
-| DRC | clean | 198 M6.W.2 and 50 V7.M7.EN.1 markers in 76 of 378 windows | open, in signoff/pending |
+| DRC | clean | run 06: 198 M6.W.2 and 50 V7.M7.EN.1 markers in 76 of 378 windows; run 08's grid alone: none in two draws of 76 windows (commit acb6431) | grid fixed; routed design of run 08 not judged yet |
 | LVS | clean | lvs passes (metal traced to cell pins; ASAP7 has no device deck) | met |
 | static IR drop | 3% per rail | 0.66% (4.6 mV) | met |
 | power | sign-off power | 57.53 mW, 44.57 mW of it the macros' | measured |
@@ -45,12 +48,19 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
 
 ## Open items
 
-- signoff/pending lists the seven misses of run 06 with their figures: setup at SS, hold in both
-  modes, port-register skew, slew and two DRC rules of the power grid's M5-to-M8 via stacks. The
-  next run is an ECO stage on the routed database and a grid with narrower via stacks.
-- The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst).
-  Its code is on the branch trial/port-balance, not on main, because trials 2 and 3 left hold at
-  -55 ps after the global route.
+- signoff/pending lists run 06's five remaining misses with their figures: setup at SS, hold in
+  both modes, port-register skew and slew. Their causes are answered in the flow of run 08 (the
+  global-route margins and the change stage on the routed database), which has not been routed
+  and signed off yet. The two DRC rows left the list when the grid alone came out clean.
+- The change stage was tried on run 06's routed database. Its repairs met setup and hold on their
+  own estimates, but its detailed route still had 1,282 markers after three passes when this
+  record was written (runs/08_grid_and_repairs.rst), so its result is not judged.
+- The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst,
+  commit 15dda6f, reverted in aa442b5). The late port registers now move in the change stage,
+  on extracted parasitics, and the tree stage is unchanged.
+- The register tree `clk_regs` holds 322 ungated registers whose late arrivals spread from 222 to
+  487 ps after the tree of run 08, with seven delay buffers (182 ps) ahead of its root. It is not
+  balanced yet.
 - The design holds 69,202 cells after synthesis and 75,473 placed, against a plan of about 50,000.
 - The issue interval is legal from 8 to 10, not 6 to 10: the mean loop takes 8 cycles with the
   operand registers at both units (doc/specification.rst, section Issue frame).
@@ -61,7 +71,8 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
 - The four-state reset simulation runs at five `ring_clk` phases with every valid at 0, four of
   them with unknown data inputs, but it has no traffic. The scan shift simulation has no delays,
   so shift timing rests on sign-off's shift mode.
-- The drc check judged 76 of the die's 378 windows; the whole die has not been run.
+- The drc check judges 76 of the die's 378 windows. Run 08's grid was judged alone in two draws
+  (152 windows); the whole die has not been run.
 
 ## Build and test
 
@@ -79,7 +90,12 @@ power ratios and the Vt mix, each followed by the bad inputs that it must reject
 the sign-off command 43 minutes on 8. `make handoff` stops after the views: GDS,
 netlist, LEF, a Liberty model per corner, SPEF per corner and both SDC files, in
 build/nabeul_agg/handoff/. Every stage writes a checkpoint and is redone only when the content of
-its inputs changes.
+its inputs changes. Between the detailed route and the finishing stage, `make eco` repairs the
+routed database on its extracted parasitics and routes the changed nets again. `make grid-check`
+streams the power grid alone and runs sign-off's drc on it.
+
+On this machine `.ci/run` took 22 minutes 44 seconds from a clean clone of commit ec794a6, with a
+detailed route running beside it.
 
 Required tools: `signoff` (the project's sign-off command), Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the ASAP7 platform of
