@@ -109,6 +109,14 @@ registers had no leaf within 60 um near the mean, and it hung them on leaves 80 
 so the step moved to the change stage, where the arrivals are extracted, and the tree stage is
 run 06's again.
 
+The committed stage was run once more on the same database up to its incremental global route,
+without the detailed route. It added 109 cells (46 of them hold buffers, 11 delay buffers for the
+port registers), resized 148 (118 Vt swaps) and marked 298 nets for routing, against 515 in the
+trial. With every net then estimated from the global route, setup read +72.3 ps and hold
+-47.3 ps. The new clock and delay nets of the moved registers carry no parasitics while the
+repairs run, so the hold repair sees their registers too early, and the hold after the moves is
+open until the stage's result is extracted.
+
 Register tree
 -------------
 
