@@ -74,8 +74,15 @@ setup repair              136 cells resized (102 Vt swaps, 34 upsized), 15 pin s
                           on the repair's own estimates, no failing endpoint
 hold repair               38 hold buffers, +5.1 ps
 incremental route         90 cells added, 515 nets routed again; 5,201 markers after the
-                          first pass, 1,408 after the second, 1,282 after the third
+                          first pass, then 1,408, 1,282, 4 and 0 after the fifth, in 2 h 58 min
+                          at eight threads with a peak of 32.7 GB and 939,850 vias
 ========================= ==================================================================
+
+The detailed route worked over the whole die, as long as run 06's whole route at twelve threads,
+although 515 nets had changed. The routed result was then lost: the script had been edited while
+the session was still reading it, and its last command came out as ``invalid command name
+"_dir/eco.odb"``, so no database was written and the trial was not run through sign-off. A run
+must read a copy of the scripts that stays unchanged until it ends.
 
 The shift session of the flow timed rst_n against the core synchronizer 25 ps later than run
 06's sign-off did (+14.9 against -10.1 ps at SS), because the two sessions take the input delay
@@ -129,6 +136,7 @@ the branch's mean, is the cost in hold buffers, and it is not balanced yet.
 Not done
 --------
 
-Run 08 has not been routed. The change stage's trial had not finished its detailed route when this
-record was written, and its result was not run through sign-off. The grid's IR drop and the routed
+Run 08 has not been routed. The change stage's trial routed clean but wrote no database, so its
+result was not run through sign-off. Its detailed route costs as much as a whole route, which must
+come down before the stage fits a session beside the main route. The grid's IR drop and the routed
 design's drc are judged only in the next whole run.

@@ -18,4 +18,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 07,b3dcf39,global route,-41.0,-1600,-55.1,0,,,,trial 3 after repair; not routed
 08,81cf664,power grid,,,,,0,,,grid alone with 0.544 um M8 straps; sign-off drc in 76 of 378 windows and in a second draw; 195 M6.W.2 and 49 V7.M7.EN.1 on the run 06 grid
 08,81cf664,global route,26.5,0,-0.4,0,,,19907,after repair with 60 ps setup margin and the fresh route on M2 0.5 and M3 0.35; -60.9 ps and -9.13 ns before repair
-08,291639c,change stage trial,-77.9,-1705,-9.6,,1282,,,on run 06's routed database; figures before repair; repairs reached +10.1 ps setup and +5.1 ps hold on their own estimates; 1282 router markers after three passes
+08,291639c,change stage trial,-77.9,-1705,-9.6,,0,,,on run 06's routed database; figures before repair; repairs reached +10.1 ps setup and +5.1 ps hold on their own estimates; route clean after five passes in 2 h 58 min; no database written

@@ -53,8 +53,9 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
   global-route margins and the change stage on the routed database), which has not been routed
   and signed off yet. The two DRC rows left the list when the grid alone came out clean.
 - The change stage was tried on run 06's routed database. Its repairs met setup and hold on their
-  own estimates, but its detailed route still had 1,282 markers after three passes when this
-  record was written (runs/08_grid_and_repairs.rst), so its result is not judged.
+  own estimates, and its detailed route ended with no marker, but over the whole die in 2 h 58 min,
+  and the session wrote no database because its script was edited during the run
+  (runs/08_grid_and_repairs.rst). Its result is not judged.
 - The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst,
   commit 15dda6f, reverted in aa442b5). The late port registers now move in the change stage,
   on extracted parasitics, and the tree stage is unchanged.
