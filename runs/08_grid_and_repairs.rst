@@ -138,5 +138,7 @@ Not done
 
 Run 08 has not been routed. The change stage's trial routed clean but wrote no database, so its
 result was not run through sign-off. Its detailed route costs as much as a whole route, which must
-come down before the stage fits a session beside the main route. The grid's IR drop and the routed
+come down before the stage fits a session beside the main route. The router has no ECO mode of its
+own, so the next try routes only the changed nets, with every other net's wiring held as special
+wiring in a scratch session and spliced back afterwards. The grid's IR drop and the routed
 design's drc are judged only in the next whole run.
