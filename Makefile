@@ -15,7 +15,7 @@ endif
 export RTL_FILES
 export BUILD_DIR := $(BUILD)
 
-YOSYS := yosys -m slang -q
+YOSYS := yosys -q
 OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # a stage key hashes the content of the stage's inputs, its settings and the key before it,
@@ -148,7 +148,7 @@ clean-flow:
 FORCE:
 
 # clock tree, routing and the final views
-.PHONY: cts global-route route eco finish
+.PHONY: cts global-route route eco-clocks eco finish
 
 $(BUILD)/keys/cts.key: $(BUILD)/keys/place.key FORCE
 	$(call write_key,$< flow/cts.tcl constraints/nabeul_agg.func.sdc,kit|floorplan|scan|placement|clock tree)
@@ -174,15 +174,33 @@ $(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
 
 route: $(BUILD)/route.odb
 
-# engineering change on the routed database: extraction, repairs, incremental route
-$(BUILD)/keys/eco.key: $(BUILD)/keys/route.key FORCE
-	$(call write_key,$< flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc constraints/nabeul_agg.shift.sdc,kit|scan|placement|clock tree|detailed route|engineering change|libraries)
+# engineering change on the routed database, in two rounds with a database each:
+# the clock round (shift-mode reset delay cells, late port registers) on the routed parasitics,
+# then the repair round (slew, setup, hold) on the parasitics extracted after the clock round
+ECO_FILES := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.py flow/scripts/hold_wiring.py \
+  flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc constraints/nabeul_agg.shift.sdc
+ECO_SECTIONS := kit|scan|placement|clock tree|detailed route|engineering change|libraries
+OPENROAD_PY := openroad -python -no_splash -exit
 
-$(BUILD)/eco.odb: $(BUILD)/keys/eco.key $(BUILD)/route.odb
-	$(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract)
+$(BUILD)/keys/eco_clocks.key: $(BUILD)/keys/route.key FORCE
+	$(call write_key,$< $(ECO_FILES),$(ECO_SECTIONS))
+
+$(BUILD)/eco_clocks.odb: $(BUILD)/keys/eco_clocks.key $(BUILD)/route.odb
+	ECO_DB=route ECO_SPEF=routed $(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract_route)
 	CORNER=slow $(OPENROAD) flow/eco_shift.tcl $(call run_log,eco_shift_slow)
 	CORNER=fast $(OPENROAD) flow/eco_shift.tcl $(call run_log,eco_shift_fast)
-	$(OPENROAD) flow/eco.tcl $(call run_log,eco)
+	ECO_ROUND=clocks $(OPENROAD) flow/eco.tcl $(call run_log,eco_clocks)
+	ECO_ROUND=clocks $(OPENROAD_PY) flow/eco_route.py $(call run_log,eco_clocks_route)
+
+eco-clocks: $(BUILD)/eco_clocks.odb
+
+$(BUILD)/keys/eco.key: $(BUILD)/keys/eco_clocks.key FORCE
+	$(call write_key,$< $(ECO_FILES),$(ECO_SECTIONS))
+
+$(BUILD)/eco.odb: $(BUILD)/keys/eco.key $(BUILD)/eco_clocks.odb
+	ECO_DB=eco_clocks ECO_SPEF=clocks $(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract_clocks)
+	ECO_ROUND=repairs $(OPENROAD) flow/eco.tcl $(call run_log,eco_repairs)
+	ECO_ROUND=repairs $(OPENROAD_PY) flow/eco_route.py $(call run_log,eco_repairs_route)
 
 eco: $(BUILD)/eco.odb
 

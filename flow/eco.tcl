@@ -1,10 +1,23 @@
 source flow/settings.tcl
 source flow/scripts/port_clocks.tcl
 
-read_db $build_dir/route.odb
+# two rounds, each with its own database and route: "clocks" puts delay cells on the shift-mode reset endpoints
+# and moves the late port registers, on the routed database's parasitics; "repairs" fixes slew, setup and hold
+# on the parasitics extracted after the first round, so that the moved registers' new clock wires are timed
+set round $::env(ECO_ROUND)
+set eco_dir $build_dir/eco
+if {$round eq "clocks"} {
+  set source_db $build_dir/route.odb
+  set spef $eco_dir/routed.spef
+} elseif {$round eq "repairs"} {
+  set source_db $build_dir/eco_clocks.odb
+  set spef $eco_dir/clocks.spef
+} else {
+  error "ECO_ROUND is $round, not clocks or repairs"
+}
+read_db $source_db
 set block [ord::get_db_block]
 set_thread_count $eco(threads)
-set eco_dir $build_dir/eco
 
 # corners and routed parasitics
 define_corners slow fast
@@ -30,14 +43,14 @@ set_propagated_clock [all_clocks]
 source $kit(rc)
 set_dont_use $place(dont_use)
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
-read_spef -corner slow $eco_dir/routed.spef
-read_spef -corner fast $eco_dir/routed.spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
 
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
-report_check_types -max_slew -max_capacitance -violators > $eco_dir/electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $eco_dir/${round}_electrical_before.rpt
 
 # state before the change
 # a swap between threshold-voltage flavours keeps the cell's layout, so it counts as unchanged here
@@ -61,50 +74,57 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# shift-mode hold
-# each reset-pin endpoint that misses hold under the shift constraints gets delay cells for its worst miss,
-# ahead of the repairs, so that setup repair sees them
-unset_dont_use [get_lib_cells $place(hold_cells)]
-set delay_master [lindex [get_lib_cells $eco(shift_hold_cell)] 0]
-set inserted 0
-set worst {}
-foreach corner {slow fast} {
-  set listing [open $eco_dir/shift_hold_$corner.txt]
-  foreach line [split [string trim [read $listing]] "\n"] {
-    if {$line eq ""} {
-      continue
+if {$round eq "clocks"} {
+  # shift-mode hold
+  # each reset-pin endpoint that misses hold under the shift constraints gets delay cells for its worst miss,
+  # ahead of the repairs, so that setup repair sees them
+  unset_dont_use [get_lib_cells $place(hold_cells)]
+  set delay_master [lindex [get_lib_cells $eco(shift_hold_cell)] 0]
+  set inserted 0
+  set worst {}
+  foreach corner {slow fast} {
+    set listing [open $eco_dir/shift_hold_$corner.txt]
+    foreach line [split [string trim [read $listing]] "\n"] {
+      if {$line eq ""} {
+        continue
+      }
+      lassign $line pin slack
+      if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+        dict set worst $pin $slack
+      }
     }
-    lassign $line pin slack
-    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
-      dict set worst $pin $slack
+    close $listing
+  }
+  dict for {pin slack} $worst {
+    set count [expr {int(ceil(($eco(shift_hold_margin) - $slack) / $eco(shift_hold_step)))}]
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell [get_full_name $delay_master] -load_pins [get_pins $pin] \
+        -buffer_name shift_hold_buffer_$inserted -net_name shift_hold_$inserted
+      incr inserted
     }
+    puts [format "shift hold: %s at %.1f ps, %d delay cells" $pin $slack $count]
   }
-  close $listing
-}
-dict for {pin slack} $worst {
-  set count [expr {int(ceil(($eco(shift_hold_margin) - $slack) / $eco(shift_hold_step)))}]
-  for {set step 0} {$step < $count} {incr step} {
-    insert_buffer -buffer_cell [get_full_name $delay_master] -load_pins [get_pins $pin] \
-      -buffer_name shift_hold_buffer_$inserted -net_name shift_hold_$inserted
-    incr inserted
-  }
-  puts [format "shift hold: %s at %.1f ps, %d delay cells" $pin $slack $count]
-}
-set_dont_use [get_lib_cells $place(hold_cells)]
+  set_dont_use [get_lib_cells $place(hold_cells)]
 
-# late port registers
-set skipped_ports [list $scan(core_clock) $scan(ring_clock) scan_enable test_mode scan_in* scan_out*]
-set moved_clocks [move_late_port_registers $scan(core_clock) $skipped_ports $eco(port_window) $eco(port_reach) \
-  $cts(sram_wire_delay) $eco(port_delay_buffer) $eco(port_delay_step)]
-
-# repairs on routed parasitics
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -max_utilization $eco(max_utilization)
-repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $eco(max_utilization)
-# the kit bars its delay cells, but each one here stands for three to five buffers at the packed port
-# registers in the south-west corner
-unset_dont_use [get_lib_cells $place(hold_cells)]
-repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
-set_dont_use [get_lib_cells $place(hold_cells)]
+  # late port registers
+  set skipped_ports [list $scan(core_clock) $scan(ring_clock) scan_enable test_mode scan_in* scan_out*]
+  set moved_clocks [move_late_port_registers $scan(core_clock) $skipped_ports $eco(port_window) $eco(port_reach) \
+    $cts(sram_wire_delay) $eco(port_delay_buffer) $eco(port_delay_step)]
+} else {
+  set moved_clocks {}
+  # repairs on routed parasitics
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin) -max_utilization $eco(max_utilization)
+  repair_timing -setup -setup_margin $eco(setup_margin) -max_utilization $eco(max_utilization)
+  # the kit bars its delay cells, but each one here stands for three to five buffers at the packed port
+  # registers in the south-west corner
+  unset_dont_use [get_lib_cells $place(hold_cells)]
+  repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $eco(max_utilization)
+  set_dont_use [get_lib_cells $place(hold_cells)]
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+}
 
 # legalizing
 # cells that kept their layout and place are locked, so that only new and resized cells move
@@ -161,9 +181,9 @@ dict for {name net} $changed {
 }
 
 # routing
-global_route -end_incremental -congestion_report_file $eco_dir/congestion.rpt -verbose
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-write_db $build_dir/eco.odb
-
-set violations [regexp -all -line {^\s*violation type:} [exec cat $build_dir/reports/eco_drc.rpt]]
-puts "detailed route violations: $violations"
+# the changed nets get guides here; flow/eco_route.py routes them alone, with every other net held as it is
+global_route -end_incremental -congestion_report_file $eco_dir/${round}_congestion.rpt -verbose
+set listing [open $eco_dir/${round}_changed.txt w]
+puts $listing [join [lsort [dict keys $changed]] "\n"]
+close $listing
+write_db $build_dir/eco_${round}_edit.odb
