@@ -148,7 +148,7 @@ clean-flow:
 FORCE:
 
 # clock tree, routing and the final views
-.PHONY: cts global-route route eco-clocks eco finish
+.PHONY: cts global-route route eco-clocks test-hold-wiring eco finish
 
 $(BUILD)/keys/cts.key: $(BUILD)/keys/place.key FORCE
 	$(call write_key,$< flow/cts.tcl constraints/nabeul_agg.func.sdc,kit|floorplan|scan|placement|clock tree)
@@ -193,6 +193,20 @@ $(BUILD)/eco_clocks.odb: $(BUILD)/keys/eco_clocks.key $(BUILD)/route.odb
 	ECO_ROUND=clocks $(OPENROAD_PY) flow/eco_route.py $(call run_log,eco_clocks_route)
 
 eco-clocks: $(BUILD)/eco_clocks.odb
+
+# the wire decoder that holds nets during the change stage's route, on the routed database, and the faults
+# that it must reject
+HOLD_FAULTS := segment_shift via_drop
+
+test-hold-wiring: $(BUILD)/route.odb
+	@mkdir -p $(BUILD)/faults
+	CHECK_DB=$< $(OPENROAD_PY) tests/cases/hold_wiring_check.py 2>&1 | grep -E "^(PASS|FAIL)"
+	@for fault in $(HOLD_FAULTS); do \
+	  if CHECK_DB=$< FAULT=$$fault $(OPENROAD_PY) tests/cases/hold_wiring_check.py > $(BUILD)/faults/$$fault.log 2>&1; then \
+	    echo "wire decoding check passed the fault $$fault"; exit 1; \
+	  fi; \
+	  grep -m 1 "^FAIL: " $(BUILD)/faults/$$fault.log | sed "s/^/$$fault: /"; \
+	done
 
 $(BUILD)/keys/eco.key: $(BUILD)/keys/eco_clocks.key FORCE
 	$(call write_key,$< $(ECO_FILES),$(ECO_SECTIONS))
