@@ -68,6 +68,9 @@ tcl(f"detailed_route -no_pin_access -droute_end_iter {iterations} -output_drc {d
 
 hold_wiring.release(held)
 changed_back = [name for name, value in digests.items() if digest(block.findNet(name)) != value]
+guides_back = sum(1 for net, _, guides in held if len(list(net.getGuides())) != len(guides))
+if guides_back:
+    raise SystemExit(f"{guides_back} held nets came back with another number of guides")
 if changed_back:
     raise SystemExit(f"{len(changed_back)} held nets came back changed, such as {changed_back[:3]}")
 unrouted = [name for name in names

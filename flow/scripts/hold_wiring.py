@@ -2,8 +2,8 @@
 
 The detailed router has no incremental mode: given a routed database it routes every net again. For the
 change stage's route, each routed net that did not change has its wire detached and drawn again as special
-wiring, which the router treats as fixed shapes and does not route. After the route each held net gets its own
-wire back, unchanged, and loses the special wiring.
+wiring, which the router treats as fixed shapes. The router writes those shapes out as a wire of the net's
+own; after the route that wire is checked against the original and replaced by it, and the special wiring goes.
 
 The shapes come from the wire's decoder. A RECT entry (a patch that the router adds for minimum area) has its
 corner offsets only in the raw wire data, so those are read from there in the same order.
@@ -39,7 +39,10 @@ def segment_box(net, width, start, end):
 
 def wire_shapes(net):
     """The net's wire as segments (layer, x1, y1, x2, y2) and vias (via, x, y)."""
-    wire = net.getWire()
+    return wire_shapes_of(net.getWire(), net)
+
+
+def wire_shapes_of(wire, net):
     rects = raw_rects(wire)
     used_rects = 0
     segments, vias = [], []
@@ -137,7 +140,9 @@ def check_decoding(block):
 
 
 def hold(block, routed_names):
-    """Detach the wire of every routed signal net not in routed_names and draw it as special wiring."""
+    """Detach the wire of every routed signal net not in routed_names and draw it as special wiring. A net
+    with guides is routed even when special, so its guides are kept aside until the release, which gives them
+    back for the next incremental global route."""
     held = []
     for net in block.getNets():
         if net.isSpecial() or net.getName() in routed_names:
@@ -146,20 +151,44 @@ def hold(block, routed_names):
         if wire is None:
             continue
         segments, vias = wire_shapes(net)
-        wire.detach()
+        guides = []
+        for guide in net.getGuides():
+            box = guide.getBox()
+            guides.append((guide.getLayer(), guide.getViaLayer(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+                           guide.isCongested(), guide.isConnectedToTerm(), guide.isJumper()))
         net.clearGuides()
+        wire.detach()
         special = odb.dbSWire_create(net, "ROUTED")
         for layer, x1, y1, x2, y2 in segments:
             odb.dbSBox_create(special, layer, x1, y1, x2, y2, "NONE")
         for via, x, y in vias:
             odb.dbSBox_create(special, via, x, y, "NONE")
         net.setSpecial()
-        held.append((net, wire))
+        held.append((net, wire, guides))
     return held
 
 
+def canonical(segments, vias):
+    return (sorted({(layer.getName(),) + tuple(box) for layer, *box in segments}),
+            sorted({(via.getName(), x, y) for via, x, y in vias}))
+
+
 def release(held):
-    for net, wire in held:
+    """Give each held net its own wire and guides back. The router writes a held net's special shapes out as
+    a wire of its own; that wire must hold the same shapes, and is then replaced by the original."""
+    differing = []
+    for net, wire, guides in held:
+        routed = net.getWire()
+        if routed is not None:
+            if canonical(*wire_shapes(net)) != canonical(*wire_shapes_of(wire, net)):
+                differing.append(net.getName())
+            odb.dbWire_destroy(routed)
         net.destroySWires()
         net.clearSpecial()
         wire.attach(net)
+        for layer, via_layer, box, congested, to_term, jumper in guides:
+            guide = odb.dbGuide.create(net, layer, via_layer, odb.Rect(*box), congested)
+            guide.setIsConnectedToTerm(to_term)
+            guide.setIsJumper(jumper)
+    if differing:
+        raise RuntimeError(f"the router changed {len(differing)} held nets, such as {differing[:3]}")
