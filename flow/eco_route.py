@@ -3,19 +3,22 @@
 The round's session (flow/eco.tcl) leaves the changed nets unrouted with fresh global-route guides and lists
 them. Here pin access is computed for every cell while all nets are still plain, each other routed net is held
 as special wiring (flow/scripts/hold_wiring.py), the router runs without a pin-access pass of its own, and the
-held nets get their wires back. The session fails if a held wire comes back changed, if a listed net stays
+held nets get their wires back. Each attempt is the router's first pass only; the routed nets that a marker
+names are routed again alone in the next attempt. The session fails if a held wire comes back changed, if a listed net stays
 unrouted, or if the decoded shapes of any wire disagree with the database's own path iterator.
 """
 
 import hashlib
 import os
 import re
+import shutil
 import sys
 import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "scripts"))
 import hold_wiring  # noqa: E402
 from openroad import Design, Tech  # noqa: E402
+import odb  # noqa: E402
 
 build = os.environ.get("BUILD_DIR", "build/nabeul_agg")
 stage = os.environ["ECO_ROUND"]
@@ -54,23 +57,56 @@ def digest(net):
 
 tcl("pin_access")
 
-start = time.time()
 digests = {net.getName(): digest(net) for net in block.getNets()
            if not net.isSpecial() and net.getName() not in names and net.getWire() is not None}
-held = hold_wiring.hold(block, names)
-print(f"held as special wiring: {len(held)} nets; to route: {len(names)} nets ({time.time() - start:.0f} s)")
 
-# markers between two held nets cannot be fixed, since the router does not move special wiring, so its
-# passes are capped (eco(route_iterations)) rather than run to its own limit of 64
-iterations = tcl("set eco(route_iterations)")
-tcl(f"detailed_route -no_pin_access -droute_end_iter {iterations} -output_drc {drc_report} "
-    "-drc_report_iter_step 5 -verbose 1")
 
-hold_wiring.release(held)
+def classify(report_name, routed):
+    """Markers against the round (a source among the nets just routed, or no net at all) and the routed nets
+    that they name. Markers between held nets alone come from their special-wiring stand-ins: the router
+    cannot move those shapes, and the held wires go back as they were routed."""
+    with open(report_name) as report:
+        markers = re.findall(r"^\s*violation type:\s*(.*)\n\s*srcs:(.*)$", report.read(), re.M)
+    against, held_only, named = 0, 0, set()
+    for _, sources in markers:
+        marker_nets = [source[4:] for source in sources.split() if source.startswith("net:")]
+        hits = [net for net in marker_nets if net in routed]
+        if hits or not marker_nets:
+            against += 1
+            named.update(hits)
+        else:
+            held_only += 1
+    return against, held_only, named
+
+
+# each attempt is one pass of the router (its first, over the whole die): markers between held nets cannot
+# be fixed, and the router's later passes spend about 13 minutes each on them, so the nets that a marker
+# names are routed again alone in the next attempt, up to eco(route_attempts)
+attempts = int(tcl("set eco(route_attempts)"))
+to_route = set(names)
+for attempt in range(1, attempts + 1):
+    start = time.time()
+    held = hold_wiring.hold(block, to_route)
+    print(f"attempt {attempt}: held as special wiring: {len(held)} nets; to route: {len(to_route)} nets "
+          f"({time.time() - start:.0f} s)")
+    report_name = f"{drc_report}.{attempt}"
+    tcl(f"detailed_route -no_pin_access -droute_end_iter 1 -output_drc {report_name} -verbose 1")
+    hold_wiring.release(held)
+    if any(len(list(net.getGuides())) != len(guides) for net, _, guides in held):
+        raise SystemExit("held nets came back with another number of guides")
+    against, held_only, named = classify(report_name, to_route)
+    print(f"attempt {attempt}: {against} markers against the round, naming {len(named)} routed nets; "
+          f"{held_only} between held nets only ({time.time() - start:.0f} s)")
+    if not named:
+        break
+    for name in named:
+        net = block.findNet(name)
+        if not list(net.getGuides()):
+            raise SystemExit(f"{name} has no guides left to route it again")
+        odb.dbWire_destroy(net.getWire())
+    to_route = named
+
 changed_back = [name for name, value in digests.items() if digest(block.findNet(name)) != value]
-guides_back = sum(1 for net, _, guides in held if len(list(net.getGuides())) != len(guides))
-if guides_back:
-    raise SystemExit(f"{guides_back} held nets came back with another number of guides")
 if changed_back:
     raise SystemExit(f"{len(changed_back)} held nets came back changed, such as {changed_back[:3]}")
 unrouted = [name for name in names
@@ -81,15 +117,6 @@ if unrouted:
 print(f"held nets back unchanged: {len(digests)}; changed nets routed: {len(names)}")
 
 tcl(f"write_db {target}")
-# a marker counts against the round if any of its sources is a changed net or no net at all; markers between
-# held nets alone come from their special-wiring stand-ins (the held wires are back as they were routed)
-with open(drc_report) as report:
-    markers = re.findall(r"^\s*violation type:\s*(.*)\n\s*srcs:(.*)$", report.read(), re.M)
-changed_markers = held_markers = 0
-for kind, sources in markers:
-    nets = [source[4:] for source in sources.split() if source.startswith("net:")]
-    if not nets or any(net in names for net in nets):
-        changed_markers += 1
-    else:
-        held_markers += 1
-print(f"detailed route violations: {changed_markers} on changed nets, {held_markers} between held nets only")
+shutil.copyfile(report_name, drc_report)
+print(f"detailed route violations: {against} against the round, {held_only} between held nets only "
+      f"(attempt {attempt})")

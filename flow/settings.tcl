@@ -145,7 +145,7 @@ set eco(port_window) 40.0
 set eco(port_reach) 60.0
 set eco(port_delay_buffer) BUFx4_ASAP7_75t_L
 set eco(port_delay_step) 20.0
-set eco(route_iterations) 8
+set eco(route_attempts) 3
 
 # libraries
 proc read_libraries {} {

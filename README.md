@@ -91,8 +91,13 @@ power ratios and the Vt mix, each followed by the bad inputs that it must reject
 the sign-off command 43 minutes on 8. `make handoff` stops after the views: GDS,
 netlist, LEF, a Liberty model per corner, SPEF per corner and both SDC files, in
 build/nabeul_agg/handoff/. Every stage writes a checkpoint and is redone only when the content of
-its inputs changes. Between the detailed route and the finishing stage, `make eco` repairs the
-routed database on its extracted parasitics and routes the changed nets again. `make grid-check`
+its inputs changes. Between the detailed route and the finishing stage, `make eco` runs the change
+stage in two rounds, each with its own database: the clock round (`make eco-clocks`) puts delay
+cells on the shift-mode reset endpoints and moves the late port registers, and the repair round
+repairs slew, setup and hold on the parasitics extracted after it. Each round routes only the nets
+that it changed, with every other net held as it was routed (flow/eco_route.py), and
+`make test-hold-wiring` checks the wire decoder behind that on the routed database, with two faults
+that it must reject. `make grid-check`
 streams the power grid alone and runs sign-off's drc on it.
 
 On this machine `.ci/run` took 22 minutes 44 seconds from a clean clone of commit ec794a6, with a
