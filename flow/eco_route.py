@@ -90,7 +90,7 @@ for attempt in range(1, attempts + 1):
     print(f"attempt {attempt}: held as special wiring: {len(held)} nets; to route: {len(to_route)} nets "
           f"({time.time() - start:.0f} s)")
     report_name = f"{drc_report}.{attempt}"
-    tcl(f"detailed_route -no_pin_access -droute_end_iter 1 -output_drc {report_name} -verbose 1")
+    tcl(f"detailed_route -no_pin_access -droute_end_iter 0 -output_drc {report_name} -verbose 1")
     hold_wiring.release(held)
     if any(len(list(net.getGuides())) != len(guides) for net, _, guides in held):
         raise SystemExit("held nets came back with another number of guides")
