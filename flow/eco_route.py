@@ -61,19 +61,22 @@ digests = {net.getName(): digest(net) for net in block.getNets()
            if not net.isSpecial() and net.getName() not in names and net.getWire() is not None}
 
 
+supplies = {net.getName() for net in block.getNets() if net.getSigType() in ("POWER", "GROUND")}
+
+
 def classify(report_name, routed):
-    """Markers against the round (a source among the nets just routed, or no net at all) and the routed nets
-    that they name. Markers between held nets alone come from their special-wiring stand-ins: the router
-    cannot move those shapes, and the held wires go back as they were routed."""
+    """Markers against the round (a source among the nets just routed, or no net at all) and the signal nets
+    that they name, routed or held. Markers between held nets alone come from their special-wiring
+    stand-ins: the router cannot move those shapes, and the held wires go back as they were routed."""
     with open(report_name) as report:
         markers = re.findall(r"^\s*violation type:\s*(.*)\n\s*srcs:(.*)$", report.read(), re.M)
     against, held_only, named = 0, 0, set()
     for _, sources in markers:
         marker_nets = [source[4:] for source in sources.split() if source.startswith("net:")]
-        hits = [net for net in marker_nets if net in routed]
-        if hits or not marker_nets:
+        if not marker_nets or any(net in routed for net in marker_nets):
             against += 1
-            named.update(hits)
+            # a held net in such a marker loses its wire too: a new cell's pin can lie under its wiring
+            named.update(net for net in marker_nets if net not in supplies)
         else:
             held_only += 1
     return against, held_only, named
@@ -81,9 +84,11 @@ def classify(report_name, routed):
 
 # each attempt is one pass of the router (its first, over the whole die): markers between held nets cannot
 # be fixed, and the router's later passes spend about 13 minutes each on them, so the nets that a marker
-# names are routed again alone in the next attempt, up to eco(route_attempts)
+# against the round names, held ones among them, are routed again alone in the next attempt, up to
+# eco(route_attempts)
 attempts = int(tcl("set eco(route_attempts)"))
 to_route = set(names)
+rerouted = []
 for attempt in range(1, attempts + 1):
     start = time.time()
     held = hold_wiring.hold(block, to_route)
@@ -95,26 +100,31 @@ for attempt in range(1, attempts + 1):
     if any(len(list(net.getGuides())) != len(guides) for net, _, guides in held):
         raise SystemExit("held nets came back with another number of guides")
     against, held_only, named = classify(report_name, to_route)
-    print(f"attempt {attempt}: {against} markers against the round, naming {len(named)} routed nets; "
+    print(f"attempt {attempt}: {against} markers against the round, naming {len(named)} nets; "
           f"{held_only} between held nets only ({time.time() - start:.0f} s)")
-    if not named:
+    if not named or attempt == attempts:
         break
     for name in named:
         net = block.findNet(name)
         if not list(net.getGuides()):
             raise SystemExit(f"{name} has no guides left to route it again")
-        odb.dbWire_destroy(net.getWire())
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+        digests.pop(name, None)
     to_route = named
+    rerouted.append(named)
 
 changed_back = [name for name, value in digests.items() if digest(block.findNet(name)) != value]
 if changed_back:
     raise SystemExit(f"{len(changed_back)} held nets came back changed, such as {changed_back[:3]}")
-unrouted = [name for name in names
+rerouted_held = set().union(*rerouted) - names
+unrouted = [name for name in names | rerouted_held
             if block.findNet(name).getWire() is None and block.findNet(name).getITermCount()
             + block.findNet(name).getBTermCount() > 1]
 if unrouted:
     raise SystemExit(f"{len(unrouted)} changed nets are still unrouted, such as {unrouted[:3]}")
-print(f"held nets back unchanged: {len(digests)}; changed nets routed: {len(names)}")
+print(f"held nets back unchanged: {len(digests)}; changed nets routed: {len(names)}; "
+      f"held nets routed again for markers: {len(rerouted_held)}")
 
 tcl(f"write_db {target}")
 shutil.copyfile(report_name, drc_report)
