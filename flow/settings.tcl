@@ -138,8 +138,9 @@ set eco(setup_margin) 10
 set eco(hold_margin) 5
 set eco(max_utilization) 75
 set eco(shift_hold_cell) HB2xp67_ASAP7_75t_L
-# run 06's sign-off timed rst_n 25 ps earlier against the synchronizer than this flow's shift session does
-set eco(shift_hold_margin) 25.0
+# sign-off timed rst_n earlier against the synchronizer than this flow's shift session does: 25 ps in run 06,
+# 28.0 ps in run 09 (both at SS), so the margin takes 35 ps
+set eco(shift_hold_margin) 35.0
 set eco(shift_hold_step) 15.0
 set eco(port_window) 40.0
 set eco(port_reach) 60.0

@@ -19,3 +19,6 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 08,81cf664,power grid,,,,,0,,,grid alone with 0.544 um M8 straps; sign-off drc in 76 of 378 windows and in a second draw; 195 M6.W.2 and 49 V7.M7.EN.1 on the run 06 grid
 08,81cf664,global route,26.5,0,-0.4,0,,,19907,after repair with 60 ps setup margin and the fresh route on M2 0.5 and M3 0.35; -60.9 ps and -9.13 ns before repair
 08,291639c,change stage trial,-77.9,-1705,-9.6,,0,,,on run 06's routed database; figures before repair; repairs reached +10.1 ps setup and +5.1 ps hold on their own estimates; route clean after five passes in 2 h 58 min; no database written
+09,e52052a,global route,26.5,0,-0.4,0,,,19907,clean build of run 08's flow; same figures as run 08
+09,e52052a,detailed route,24.8,0,0.8,0,0,,,flow's reading on extracted parasitics (both corners in one session); 7 passes in 1 h 20 min at 12 threads; 807002 um; 916801 vias
+09,e52052a,sign-off timing of the routed database,4.0,0,-13.1,,,,,signoff --only timing before the change stage; hold miss is shift mode rst_n at SS; func hold +0.8 at FF; port skew 84.9 ps; 4 slew pins; not a sign-off

@@ -31,7 +31,12 @@ for mode in func shift; do
   done
 done
 { header "timing/func/SS/max_slew.rpt"; sed -n 1,30p "$out/timing/func/SS/max_slew.rpt"; } > "$dest/slew_func_SS.txt"
-{ header "drc/violations.txt (markers per rule)"; cut -d' ' -f1 "$out/drc/violations.txt" | sort | uniq -c | sort -rn; } > "$dest/drc_rules.txt"
+# a run with --only timing has no drc folder: that is said in the excerpt, and the file is not left out
+if [ -f "$out/drc/violations.txt" ]; then
+  { header "drc/violations.txt (markers per rule)"; cut -d' ' -f1 "$out/drc/violations.txt" | sort | uniq -c | sort -rn; } > "$dest/drc_rules.txt"
+else
+  { header "drc/violations.txt"; echo "drc was not run in this sign-off run: $out/drc/violations.txt does not exist"; } > "$dest/drc_rules.txt"
+fi
 { header "report.json (figures)"; python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))

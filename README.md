@@ -4,38 +4,45 @@ nabeul-agg keeps running statistics of two binary64 variables for each 32-bit ke
 slot by Welford's step, partial states from other units are merged by Chan's formula, and a finalize
 command turns every occupied slot into means, variances, correlation and a regression line. The
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
-banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Run 06 is its first
-routed design: the whole sign-off run on it gave SIGNOFF FAIL in drc, slack, clocks and electrical
-(runs/06_first_signoff.rst). Run 08 answers those misses in the flow: a power grid whose via stacks
-meet the deck, repair with margins on the final route guides, and a change stage that repairs the
-routed database on its extracted parasitics (runs/08_grid_and_repairs.rst). Run 08 has reached the
-global route; its detailed route, change stage and sign-off run are next.
+banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Run 06 was its
+first routed design, and its whole sign-off run gave SIGNOFF FAIL in drc, slack, clocks and
+electrical (runs/06_first_signoff.rst). Run 09 routes the flow of run 08 (a power grid whose via
+stacks meet the deck, repair with margins on the final route guides) from a clean build: on its
+routed database, before the change stage, sign-off's timing checks pass setup at every corner and
+functional hold, and miss one shift-mode hold endpoint, the skew of five port registers and the
+slew at four pins (runs/09_route_and_change_rounds.rst). The change stage, which moves those
+registers, delays the reset endpoint and repairs slew, routes only the nets that it changes; its
+result and the whole sign-off run on it are next.
 
 ![routed layout](doc/layout.png)
 
-The picture shows run 06's routed design: bank 0 in the north-west corner, bank 1 in the north-east
-corner, the arithmetic between them and the port logic in the south strip.
+The picture shows run 09's routed design before the change stage (flow/finish.tcl's picture): bank 0
+in the north-west corner, bank 1 in the north-east corner, the arithmetic between them and the port
+logic in the south strip.
 
 ## Targets and results
 
 Figures come from run 06 (`make handoff` with the flow of commit fb19686, then
 `signoff run signoff/nabeul_agg.toml -j 8 --record` and `make own-checks`, runs/06_first_signoff.rst)
-unless the row says otherwise. Coverage and mutants come from the same sign-off run.
+unless the row says otherwise. Coverage and mutants come from the same sign-off run. Rows that
+name run 09 come from `signoff run signoff/nabeul_agg.toml --only timing` on run 09's routed
+database before the change stage (flow of commit e52052a, finished in a scratch folder), which is
+no sign-off.
 
 | target | required | measured | state |
 |---|---|---|---|
-| clock, SS corner | 1.176 ns | setup WNS -77.9 ps, 101 endpoints, TNS -1.705 ns | open, in signoff/pending |
-| hold | 8 ps uncertainty | -9.6 ps at FF (func), -10.1 ps at SS (shift), 1 to 3 endpoints | open, in signoff/pending |
+| clock, SS corner | 1.176 ns | run 09, routed, before the change stage: setup WNS +4.0 ps at SS, +135.0 at TT, +210.1 at FF (timing checks only) | met on the routed database; the change stage's result not judged |
+| hold | 8 ps uncertainty | run 09, before the change stage: func +0.8 ps at FF; shift -13.1 ps at SS, -4.6 at TT, -3.5 at FF, 1 endpoint (rst_n) | open, in signoff/pending |
 | throughput | at most 8 cycles per record | 8.000 (bench run `test=workload`) | met |
 | bit-exact results | model and RTL agree | bench, gatesim, equiv and rtl pass | met |
 | coverage | 90% lines and branches | coverage passes | met |
 | mutants | 26 of 30 and 14 of 20 | mutants passes, one survivor listed below | met |
 | clock crossings | listed and synchronized | crossings passes | met |
-| port-register skew | 58.8 ps of the mean | 106.4 ps at SS, 5 of 966 registers over | open, in signoff/pending |
-| electrical | Liberty and SDC limits | 154 pins over 320 ps slew at SS | open, in signoff/pending |
+| port-register skew | 58.8 ps of the mean | run 09, before the change stage: 84.9 ps at SS, 5 of 966 registers over | open, in signoff/pending |
+| electrical | Liberty and SDC limits | run 09, before the change stage: 4 pins over 320 ps slew at SS, worst 331.7 ps | open, in signoff/pending |
 | placed cells | about 50,000 | 75,473 with repair and tree cells | open: over plan |
 | outline | 2:1 at 53% | 261.90 x 130.95 um die, 58.7% after routing, frozen | met |
-| routability | no overflow, clean route | 0 overflow; 0 router markers; routing passes | met |
+| routability | no overflow, clean route | run 09: 0 overflow; 0 router markers after 7 passes in 1 h 20 min; run 06: routing passes | met (run 09 not judged by the routing check) |
 | DRC | clean | run 06: 198 M6.W.2 and 50 V7.M7.EN.1 markers in 76 of 378 windows; run 08's grid alone: none in two draws of 76 windows (commit acb6431) | grid fixed; routed design of run 08 not judged yet |
 | LVS | clean | lvs passes (metal traced to cell pins; ASAP7 has no device deck) | met |
 | static IR drop | 3% per rail | 0.66% (4.6 mV) | met |
@@ -48,14 +55,18 @@ unless the row says otherwise. Coverage and mutants come from the same sign-off 
 
 ## Open items
 
-- signoff/pending lists run 06's five remaining misses with their figures: setup at SS, hold in
-  both modes, port-register skew and slew. Their causes are answered in the flow of run 08 (the
-  global-route margins and the change stage on the routed database), which has not been routed
-  and signed off yet. The two DRC rows left the list when the grid alone came out clean.
-- The change stage was tried on run 06's routed database. Its repairs met setup and hold on their
-  own estimates, and its detailed route ended with no marker, but over the whole die in 2 h 58 min,
-  and the session wrote no database because its script was edited during the run
-  (runs/08_grid_and_repairs.rst). Its result is not judged.
+- signoff/pending lists three misses with run 09's figures on its routed database before the change
+  stage: one shift-mode hold endpoint (rst_n to the core reset synchronizer), port-register skew and
+  slew at SS. The rows for setup at SS and functional hold left the list, since sign-off's timing
+  checks found nothing under them on that database. Those figures come from a run of the timing
+  checks alone (`--only timing`), not from a whole sign-off run; drc, lvs, power, IR drop and the
+  function checks were not run on run 09.
+- The change stage's two rounds route only their own nets, with every other net held as special
+  wiring. In run 09's clock round the first attempt took 32 minutes (two router passes) and left
+  three markers on its nets, among 1,190 between held nets only (runs/09_route_and_change_rounds.rst).
+  Its result and the repair round's are not judged yet.
+- The flow's shift session reads the rst_n endpoint 28.0 ps later than sign-off (run 09), so the
+  clock round's margin is now 35 ps; run 09's clock round ran with 25 ps.
 - The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst,
   commit 15dda6f, reverted in aa442b5). The late port registers now move in the change stage,
   on extracted parasitics, and the tree stage is unchanged.
