@@ -3,8 +3,8 @@
 The round's session (flow/eco.tcl) leaves the changed nets unrouted with fresh global-route guides and lists
 them. Here pin access is computed for every cell while all nets are still plain, each other routed net is held
 as special wiring (flow/scripts/hold_wiring.py), the router runs without a pin-access pass of its own, and the
-held nets get their wires back. Each attempt is the router's first pass only; the routed nets that a marker
-names are routed again alone in the next attempt. The session fails if a held wire comes back changed, if a listed net stays
+held nets get their wires back. Each attempt is the router's first passes only; the nets that a marker
+against the round names are routed again alone in the next attempt. The session fails if a held wire comes back changed, if a listed net stays
 unrouted, or if the decoded shapes of any wire disagree with the database's own path iterator.
 """
 
@@ -82,11 +82,12 @@ def classify(report_name, routed):
     return against, held_only, named
 
 
-# each attempt is one pass of the router (its first, over the whole die): markers between held nets cannot
-# be fixed, and the router's later passes spend about 13 minutes each on them, so the nets that a marker
+# each attempt is the router's first eco(route_passes) passes, the first over the whole die: markers between
+# held nets cannot be fixed, and each later pass spends about 13 minutes on them, so the nets that a marker
 # against the round names, held ones among them, are routed again alone in the next attempt, up to
 # eco(route_attempts)
 attempts = int(tcl("set eco(route_attempts)"))
+passes = int(tcl("set eco(route_passes)"))
 to_route = set(names)
 rerouted = []
 for attempt in range(1, attempts + 1):
@@ -95,7 +96,7 @@ for attempt in range(1, attempts + 1):
     print(f"attempt {attempt}: held as special wiring: {len(held)} nets; to route: {len(to_route)} nets "
           f"({time.time() - start:.0f} s)")
     report_name = f"{drc_report}.{attempt}"
-    tcl(f"detailed_route -no_pin_access -droute_end_iter 0 -output_drc {report_name} -verbose 1")
+    tcl(f"detailed_route -no_pin_access -droute_end_iter {passes - 1} -output_drc {report_name} -verbose 1")
     hold_wiring.release(held)
     if any(len(list(net.getGuides())) != len(guides) for net, _, guides in held):
         raise SystemExit("held nets came back with another number of guides")

@@ -146,7 +146,10 @@ set eco(port_window) 40.0
 set eco(port_reach) 60.0
 set eco(port_delay_buffer) BUFx4_ASAP7_75t_L
 set eco(port_delay_step) 20.0
-set eco(route_attempts) 3
+# run 09's clock round: one pass left 149 markers on 31 nets, and a second attempt on the 60 nets that they
+# named left 893; two passes left 3
+set eco(route_passes) 2
+set eco(route_attempts) 2
 
 # libraries
 proc read_libraries {} {
