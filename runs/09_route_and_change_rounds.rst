@@ -90,3 +90,53 @@ run 06), so the clock round's margin of 25 ps gives it one delay cell where two 
 
 The port-register skew is the five ungated port registers on the late leaves of clk_regs, as in run
 06; the clock round moves them.
+
+Change stage: the clock round
+-----------------------------
+
+The clock round (flow/eco.tcl with ECO_ROUND=clocks, commit d35d35a) read route.odb with its
+extracted parasitics and made these changes, 14 new cells and 31 nets to route:
+
+- delay cells (HB2xp67) on the reset endpoints under the margin of 25 ps: one at
+  core_reset_sync.first_stage/D (14.2 ps at FF in the flow), two at ring_reset_sync.first_stage/D
+  (-1.3 ps), one at entry_age[28]$_SDFFE_PP0P_/D (23.6 ps);
+- the eight ungated port registers more than 40 ps after the mean (360.9 ps at SS) moved to another
+  leaf: result_valid (471.6 ps), merge_in.pin_valid (463.9) and record_in.pin_valid (453.6) to a
+  leaf near the mean; result_last (432.4), pass.first_credit (440.5), pass_credit_out (472.3),
+  pass_out_valid (440.3) and pass.first_valid (472.1) to an early leaf through one to four delay
+  buffers.
+
+Its route holds the 77,088 other routed nets as special wiring. The wire decoder agreed with the
+database's path iterator on all of them (142,857 patches, 24 s), and `make test-hold-wiring` on
+route.odb gave PASS on 77,105 nets and FAIL, as it must, on both faults (every net mismatched).
+Pin access for all cells took 2 min 30 s with every net plain.
+
+=============================== ======== ================= ======================= =========
+attempt (commit)                passes   nets routed       markers against round   minutes
+=============================== ======== ================= ======================= =========
+1 (36b6bce)                     0, 1     31                3                       32
+2 (36b6bce)                     0, 1     3 (changed only)  6                       32
+1 (574f811)                     0        31                149                     16
+2 (574f811)                     0        60 (with held)    893                     17
+1 (b20afd5)                     0, 1     31                3                       31
+2 (b20afd5)                     0, 1     5 (2 held)        5                       30
+=============================== ======== ================= ======================= =========
+
+Each attempt also reported 1,190 to 2,380 markers between held nets only: M1 and M2 spacing between
+clock-root nets with a non-default rule and the VSS rails, which the full route had left clean. The
+router cannot move special wiring, so these stand-in markers are not fixed and cost each pass after
+the first about 13 minutes; clearing the held nets' non-default rule did not remove them on gcd.
+The three markers of the first attempt were two M2 shorts between a new clock net and a held net
+(port_delay_4 with _011785_, delaynet_10_clk with clknet_leaf_21_clk) and one V3 cut spacing on
+delaynet_25_clk: a new buffer's pin lies under a held wire. Routing only the three changed nets
+again made it worse (6), so the held nets that such a marker names are now routed again with them
+(574f811). With one pass an attempt the markers grew from 149 to 893, and that run was stopped
+(b20afd5 goes back to two passes an attempt, with the held neighbours routed again). That run repeated
+the first attempt exactly (3 markers, naming 5 nets), and its second attempt, on those 5 nets, left 5
+markers. It wrote eco_clocks.odb with them; the 77,086 held nets came back unchanged.
+
+So the held-wiring route does not close the last markers where a new cell's pin lies under an old
+wire: in two tries its second attempt did not fall below the first. The clock round's database is
+not judged, and the repair round has not run. Next: route those nets with their whole neighbourhood
+(every net with a shape in the new cell's box) in the second attempt, or give the change stage a full
+detailed route, which on run 09's database would take about as long as its first route (1 h 20 min).

@@ -22,3 +22,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 09,e52052a,global route,26.5,0,-0.4,0,,,19907,clean build of run 08's flow; same figures as run 08
 09,e52052a,detailed route,24.8,0,0.8,0,0,,,flow's reading on extracted parasitics (both corners in one session); 7 passes in 1 h 20 min at 12 threads; 807002 um; 916801 vias
 09,e52052a,sign-off timing of the routed database,4.0,0,-13.1,,,,,signoff --only timing before the change stage; hold miss is shift mode rst_n at SS; func hold +0.8 at FF; port skew 84.9 ps; 4 slew pins; not a sign-off
+09,b20afd5,change stage clock round route,,,,,5,,,31 nets with 77086 held as special wiring; attempt 1: 3 markers in 31 min; attempt 2 on 5 nets (2 held): 5 markers in 30 min; not judged; repair round not run

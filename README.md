@@ -62,9 +62,10 @@ no sign-off.
   checks alone (`--only timing`), not from a whole sign-off run; drc, lvs, power, IR drop and the
   function checks were not run on run 09.
 - The change stage's two rounds route only their own nets, with every other net held as special
-  wiring. In run 09's clock round the first attempt took 32 minutes (two router passes) and left
-  three markers on its nets, among 1,190 between held nets only (runs/09_route_and_change_rounds.rst).
-  Its result and the repair round's are not judged yet.
+  wiring. In run 09's clock round (31 nets) the first attempt took 31 minutes (two router passes)
+  and left 3 markers on its nets, and a second attempt on the 5 nets that they named left 5
+  (runs/09_route_and_change_rounds.rst): a new cell's pin lies under a held wire. The clock round's
+  database is not judged, and the repair round has not run, so the change stage is open.
 - The flow's shift session reads the rst_n endpoint 28.0 ps later than sign-off (run 09), so the
   clock round's margin is now 35 ps; run 09's clock round ran with 25 ps.
 - The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst,
