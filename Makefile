@@ -175,9 +175,10 @@ $(BUILD)/route.odb: $(BUILD)/keys/route.key $(BUILD)/global_route.odb
 route: $(BUILD)/route.odb
 
 # engineering change on the routed database, in two rounds with a database each:
-# the clock round (shift-mode reset delay cells, late port registers) on the routed parasitics,
-# then the repair round (slew, setup, hold) on the parasitics extracted after the clock round
-ECO_FILES := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.py flow/scripts/hold_wiring.py \
+# the clock round (shift-mode reset delay cells, late port registers) on the routed parasitics, routed on its
+# changed nets alone with every other net held, then the repair round (slew, setup, hold) on the parasitics
+# extracted after the clock round, with a detailed route of the whole block
+ECO_FILES := flow/eco_extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/eco_route.py flow/eco_route_full.tcl flow/scripts/hold_wiring.py \
   flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc constraints/nabeul_agg.shift.sdc
 ECO_SECTIONS := kit|scan|placement|clock tree|detailed route|engineering change|libraries
 OPENROAD_PY := openroad -python -no_splash -exit
@@ -214,7 +215,7 @@ $(BUILD)/keys/eco.key: $(BUILD)/keys/eco_clocks.key FORCE
 $(BUILD)/eco.odb: $(BUILD)/keys/eco.key $(BUILD)/eco_clocks.odb
 	ECO_DB=eco_clocks ECO_SPEF=clocks $(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract_clocks)
 	ECO_ROUND=repairs $(OPENROAD) flow/eco.tcl $(call run_log,eco_repairs)
-	ECO_ROUND=repairs $(OPENROAD_PY) flow/eco_route.py $(call run_log,eco_repairs_route)
+	$(OPENROAD) flow/eco_route_full.tcl $(call run_log,eco_repairs_route)
 
 eco: $(BUILD)/eco.odb
 

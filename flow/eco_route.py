@@ -1,4 +1,4 @@
-"""Detailed route of one change-stage round: only the nets that the round changed are routed.
+"""Detailed route of the change stage's clock round: only the nets that the round changed are routed.
 
 The round's session (flow/eco.tcl) leaves the changed nets unrouted with fresh global-route guides and lists
 them. Here pin access is computed for every cell while all nets are still plain, each other routed net is held

@@ -134,8 +134,12 @@ set route(max_utilization) 75
 set eco(threads) 12
 set eco(slew_margin) 10
 set eco(cap_margin) 10
-set eco(setup_margin) 10
-set eco(hold_margin) 5
+# the repair session loads both corners, so the SDC's port budgets take a reference register that suits both: on
+# run 09's routed database it read the result_ready path to the result output gate at +26.9 ps, and sign-off, one
+# corner at a time, at +4.0 ps with a reference register clocked 23.0 ps later. The last round routes every net
+# again, which moved slack by up to 7 ps elsewhere, so setup is repaired to 30 ps and hold to 10 ps
+set eco(setup_margin) 30
+set eco(hold_margin) 10
 set eco(max_utilization) 75
 set eco(shift_hold_cell) HB2xp67_ASAP7_75t_L
 # sign-off timed rst_n earlier against the synchronizer than this flow's shift session does: 25 ps in run 06,
@@ -147,9 +151,11 @@ set eco(port_reach) 60.0
 set eco(port_delay_buffer) BUFx4_ASAP7_75t_L
 set eco(port_delay_step) 20.0
 # run 09's clock round: one pass left 149 markers on 31 nets, and a second attempt on the 60 nets that they
-# named left 893; two passes left 3
+# named left 893; two passes left 3, and a second attempt on the 5 nets that those named left 5. The clock
+# round's wiring serves only the extraction that the repair round times on, since that round routes every net
+# again (flow/eco_route_full.tcl), so the clock round makes one attempt
 set eco(route_passes) 2
-set eco(route_attempts) 2
+set eco(route_attempts) 1
 
 # libraries
 proc read_libraries {} {
