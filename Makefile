@@ -232,7 +232,7 @@ finish: $(BUILD)/final.gds
 
 HANDOFF := $(BUILD)/handoff
 SPEF_CORNERS := slow typical fast
-VIEW_CORNERS := slow fast
+VIEW_CORNERS := slow typical fast
 SPEFS := $(foreach corner,$(SPEF_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).spef)
 TIMING_MODELS := $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN).$(corner).lib)
 
@@ -274,6 +274,7 @@ $(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
 	cp $< $@
 
 handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc) $(SPEFS) $(TIMING_MODELS)
+	$(PYTHON) flow/scripts/manifest.py $(HANDOFF) > /dev/null
 
 # threshold voltage mix, and the faults that it must reject
 .PHONY: vt-mix test-vt-mix
@@ -350,6 +351,9 @@ POWER_FAULTS := no_window sparse_activity
 power-ratio: $(GATE_NETLIST) $(POWER_SPEF)
 	$(PYTHON) flow/scripts/power_ratio.py --netlist $(GATE_NETLIST) --spef $(POWER_SPEF) \
 	  --signoff-report $(POWER_REPORT) --output $(POWER_OUT)
+	@mkdir -p $(HANDOFF)/power
+	cp $(POWER_OUT)/summary.txt $(addprefix $(POWER_OUT)/,$(addsuffix .power.rpt,full idle quarter)) $(HANDOFF)/power/
+	$(PYTHON) flow/scripts/manifest.py $(HANDOFF) > /dev/null
 
 # after power-ratio; each spoiled input must fail for its own reason
 test-power-ratio:
