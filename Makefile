@@ -253,7 +253,7 @@ $(HANDOFF)/$(DESIGN).lef: $(BUILD)/keys/abstract.key $(BUILD)/final.odb
 abstract: $(HANDOFF)/$(DESIGN).lef
 
 $(BUILD)/keys/timing_model.key: $(BUILD)/keys/extract.key FORCE
-	$(call write_key,$< flow/timing_model.tcl constraints/$(DESIGN).func.sdc,kit)
+	$(call write_key,$< flow/timing_model.tcl flow/scripts/typical_libs.tcl constraints/$(DESIGN).func.sdc,kit)
 
 # one corner a session
 $(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/keys/timing_model.key $(HANDOFF)/$(DESIGN).%.spef $(LIBS)
@@ -275,6 +275,27 @@ $(HANDOFF)/$(DESIGN).%.sdc: constraints/$(DESIGN).%.sdc
 
 handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc) $(SPEFS) $(TIMING_MODELS)
 	$(PYTHON) flow/scripts/manifest.py $(HANDOFF) > /dev/null
+
+# hand-off views read as an integrator reads them, and the faults that the check must reject
+.PHONY: check-views test-check-views
+
+VIEW_FAULTS := pin_side setup_arc missing_cell missing_view
+
+check-views: handoff
+	$(PYTHON) flow/scripts/check_views.py --handoff $(HANDOFF) --build $(BUILD) $(call run_log,check_views)
+
+# after check-views; each fault must give a failure of its own that the good views do not give
+test-check-views:
+	@mkdir -p $(BUILD)/faults
+	@for fault in $(VIEW_FAULTS); do \
+	  views=$(BUILD)/faults/views_$$fault; \
+	  $(PYTHON) tests/cases/view_faults.py --fault $$fault --good $(HANDOFF) --output $$views; \
+	  if $(PYTHON) flow/scripts/check_views.py --handoff $$views --build $(BUILD) --work $$views.work \
+	      --report $$views.rpt $$($(PYTHON) tests/cases/view_faults.py --fault $$fault --check-arguments) > $$views.log 2>&1; then \
+	    echo "view check passed the fault $$fault"; exit 1; \
+	  fi; \
+	  $(PYTHON) tests/cases/view_faults.py --fault $$fault --judge --good-log $(BUILD)/logs/check_views.log --log $$views.log || exit 1; \
+	done
 
 # threshold voltage mix, and the faults that it must reject
 .PHONY: vt-mix test-vt-mix
@@ -372,7 +393,8 @@ test-power-ratio:
 	done
 
 # every own check runs, and the target fails afterwards if any of them failed
-OWN_CHECKS := gate-scan test-gate-scan gate-reset test-gate-reset power-ratio test-power-ratio vt-mix test-vt-mix
+OWN_CHECKS := gate-scan test-gate-scan gate-reset test-gate-reset power-ratio test-power-ratio vt-mix test-vt-mix \
+  check-views test-check-views
 own-checks: $(GATE_NETLIST)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
