@@ -148,7 +148,7 @@ clean-flow:
 FORCE:
 
 # clock tree, routing and the final views
-.PHONY: cts global-route route eco-clocks test-hold-wiring eco finish
+.PHONY: cts global-route route eco-clocks test-hold-wiring eco vt-swap finish
 
 $(BUILD)/keys/cts.key: $(BUILD)/keys/place.key FORCE
 	$(call write_key,$< flow/cts.tcl constraints/nabeul_agg.func.sdc,kit|floorplan|scan|placement|clock tree)
@@ -219,10 +219,21 @@ $(BUILD)/eco.odb: $(BUILD)/keys/eco.key $(BUILD)/eco_clocks.odb
 
 eco: $(BUILD)/eco.odb
 
-$(BUILD)/keys/finish.key: $(BUILD)/keys/eco.key FORCE
+# threshold-voltage swaps for the last setup misses, each corner timed in a session of its own as at sign-off
+$(BUILD)/keys/vt_swap.key: $(BUILD)/keys/eco.key FORCE
+	$(call write_key,$< flow/vt_swap.tcl flow/eco_extract.tcl flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc,kit|scan|placement|engineering change|threshold-voltage swaps)
+
+$(BUILD)/vt_swap.odb: $(BUILD)/keys/vt_swap.key $(BUILD)/eco.odb
+	ECO_DB=eco ECO_SPEF=final_route $(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract_final)
+	CORNER=slow $(OPENROAD) flow/vt_swap.tcl $(call run_log,vt_swap_slow)
+	CORNER=fast $(OPENROAD) flow/vt_swap.tcl $(call run_log,vt_swap_fast)
+
+vt-swap: $(BUILD)/vt_swap.odb
+
+$(BUILD)/keys/finish.key: $(BUILD)/keys/vt_swap.key FORCE
 	$(call write_key,$< flow/finish.tcl flow/scripts/stream_gds.py,kit)
 
-$(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v &: $(BUILD)/keys/finish.key $(BUILD)/eco.odb
+$(BUILD)/final.gds $(BUILD)/final.odb $(BUILD)/final.v &: $(BUILD)/keys/finish.key $(BUILD)/vt_swap.odb
 	$(OPENROAD) flow/finish.tcl $(call run_log,finish)
 
 finish: $(BUILD)/final.gds

@@ -68,7 +68,7 @@ east    399     result outputs and ``result_ready``, pass-through out, ``pass_cr
 north   122     ring, clocks, resets and scan
 ======= ======= =====================================================================
 
-The west and east pins are on M4 and M6, and the north pins on M5 and M7. Signals inside the block
+The west and east pins are on M4 and M6, and the north pins on M7. Signals inside the block
 use M1 to M7, and M8 and M9 carry power only. The pass-through enters at the west and leaves at
 the east after exactly two ``clk`` cycles, and its neighbours sit across the die, so its 640 ps
 outside budget on each side is the chip's to meet.

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/vt_swap.odb
 
 # fill
 # plain fillers only, because decap cells placed after routing can come too close to the wires on M1;

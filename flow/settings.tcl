@@ -157,6 +157,13 @@ set eco(port_delay_step) 20.0
 set eco(route_passes) 2
 set eco(route_attempts) 1
 
+# threshold-voltage swaps
+# the hold cells stay free here, since a swap keeps a hold buffer's delay cell and only speeds it up
+set swap(setup_margin) 10
+# sign-off holds port registers within 58.8 ps of the mean arrival at every corner
+set swap(port_window) 50.0
+set swap(hold_cells) {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
+
 # libraries
 proc read_libraries {} {
   global kit platform
