@@ -36,7 +36,8 @@ if {$corner eq "slow"} {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  # a swap marks the cell's nets for the global router, which crashes unless its incremental mode is open
+  # a swap marks the cell's nets for the global router, which crashes unless its incremental mode is open.
+  # The mode is never closed, because closing it routes those nets again and destroys their wires
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $swap(setup_margin)
 
@@ -101,7 +102,6 @@ if {$corner eq "slow"} {
       }
     }
   }
-  global_route -end_incremental
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
@@ -119,6 +119,12 @@ if {$corner eq "slow"} {
     }
     puts "swapped [$inst getName]: $before to $after"
     incr swapped
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+        error "[$net getName] lost its wire at the swap of [$inst getName]"
+      }
+    }
   }
   if {[llength [$block getInsts]] != [dict size $masters_before]} {
     error "the swaps added or removed cells"
