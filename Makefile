@@ -221,11 +221,12 @@ eco: $(BUILD)/eco.odb
 
 # threshold-voltage swaps for the last setup misses, each corner timed in a session of its own as at sign-off
 $(BUILD)/keys/vt_swap.key: $(BUILD)/keys/eco.key FORCE
-	$(call write_key,$< flow/vt_swap.tcl flow/eco_extract.tcl flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc,kit|scan|placement|engineering change|threshold-voltage swaps)
+	$(call write_key,$< flow/vt_swap.tcl flow/vt_swap_apply.py flow/eco_extract.tcl flow/scripts/port_clocks.tcl constraints/nabeul_agg.func.sdc,kit|scan|placement|engineering change|threshold-voltage swaps)
 
 $(BUILD)/vt_swap.odb: $(BUILD)/keys/vt_swap.key $(BUILD)/eco.odb
 	ECO_DB=eco ECO_SPEF=final_route $(OPENROAD) flow/eco_extract.tcl $(call run_log,eco_extract_final)
 	CORNER=slow $(OPENROAD) flow/vt_swap.tcl $(call run_log,vt_swap_slow)
+	$(OPENROAD_PY) flow/vt_swap_apply.py $(call run_log,vt_swap_apply)
 	CORNER=fast $(OPENROAD) flow/vt_swap.tcl $(call run_log,vt_swap_fast)
 
 vt-swap: $(BUILD)/vt_swap.odb

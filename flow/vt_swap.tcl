@@ -36,8 +36,9 @@ if {$corner eq "slow"} {
   foreach inst [$block getInsts] {
     dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  # a swap marks the cell's nets for the global router, which crashes unless its incremental mode is open.
-  # The mode is never closed, because closing it routes those nets again and destroys their wires
+  # a swap in this session marks the cell's nets for the global router, which crashes unless its incremental
+  # mode is open, and the swapped cells' wires are lost, so this session only lists the swaps and
+  # flow/vt_swap_apply.py makes them on the database alone
   global_route -start_incremental
   repair_timing -setup -sequence vt_swap -setup_margin $swap(setup_margin)
 
@@ -108,6 +109,7 @@ if {$corner eq "slow"} {
 
   # every swap keeps the cell's layout
   set swapped 0
+  set listing [open $build_dir/eco/vt_swaps.txt w]
   foreach inst [$block getInsts] {
     set before [dict get $masters_before [$inst getName]]
     set after [[$inst getMaster] getName]
@@ -117,20 +119,15 @@ if {$corner eq "slow"} {
     if {[regsub {_(L|SL|R)$} $before ""] ne [regsub {_(L|SL|R)$} $after ""]} {
       error "[$inst getName] went from $before to $after, which is no flavour swap"
     }
-    puts "swapped [$inst getName]: $before to $after"
+    puts "swap [$inst getName]: $before to $after"
+    puts $listing [list [$inst getName] $before $after]
     incr swapped
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
-        error "[$net getName] lost its wire at the swap of [$inst getName]"
-      }
-    }
   }
+  close $listing
   if {[llength [$block getInsts]] != [dict size $masters_before]} {
     error "the swaps added or removed cells"
   }
   puts "flavour swaps: $swapped"
-  write_db $build_dir/vt_swap.odb
 } else {
   # hold at FF after the swaps
   set hold [sta::worst_slack_cmd min]
