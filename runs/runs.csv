@@ -23,3 +23,10 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 09,e52052a,detailed route,24.8,0,0.8,0,0,,,flow's reading on extracted parasitics (both corners in one session); 7 passes in 1 h 20 min at 12 threads; 807002 um; 916801 vias
 09,e52052a,sign-off timing of the routed database,4.0,0,-13.1,,,,,signoff --only timing before the change stage; hold miss is shift mode rst_n at SS; func hold +0.8 at FF; port skew 84.9 ps; 4 slew pins; not a sign-off
 09,b20afd5,change stage clock round route,,,,,5,,,31 nets with 77086 held as special wiring; attempt 1: 3 markers in 31 min; attempt 2 on 5 nets (2 held): 5 markers in 30 min; not judged; repair round not run
+10,1695ebd,change stage clock round route,,,,,3,,,33 nets with 77088 held as special wiring; one attempt of two passes in 30 min; 3 markers; its wiring feeds only the repair round's extraction
+10,1695ebd,change stage repair round,30.7,0,10.2,,,,,flow's reading after repairs on the clock round's parasitics (both corners in one session); before: -6.1 ps setup and -86.8 ps hold (scan SI of moved registers); 8 slew buffers; 15 resized; 63 hold buffers
+10,1695ebd,change stage full detailed route,,,,0,0,,,every signal wire destroyed and routed again from the kept guides; 7 passes in 1 h 10 min at 12 threads; 807604 um; 917052 vias; 0 antenna
+10,1695ebd,sign-off of the change stage's database,-18.5,-18.5,8.8,,0,75804,11345,whole signoff run; setup miss result_ready to result_last at SS; port skew 62.4 ps at SS (6 registers); shift hold and slew met; drc lvs ir power pass
+10,76a831f,flavour swaps (first form),5.1,0,8.8,,,,,swaps made in the timing session; the swapped cells' nets lost their wires; lvs found 8 open nets; run stopped
+10,c069402,flavour swaps,5.1,0,8.8,,,,,SS alone and FF alone as sign-off; 3 cells on the result_last path and 2 clk_regs leaf buffers to SLVT; every wire kept
+10,c069402,sign-off of the final database,5.0,0,8.8,0,0,75804,11345,SIGNOFF PASS; port skew 55.1 ps at SS; worst slew 302.4 ps; IR 1.23%; power 57.60 mW; drc on 76 of 378 windows

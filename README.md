@@ -4,79 +4,76 @@ nabeul-agg keeps running statistics of two binary64 variables for each 32-bit ke
 slot by Welford's step, partial states from other units are merged by Chan's formula, and a finalize
 command turns every occupied slot into means, variances, correlation and a regression line. The
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
-banks of 512 slots. The RTL is frozen (commit f478bb8). The unit is not signed off. Run 06 was its
-first routed design, and its whole sign-off run gave SIGNOFF FAIL in drc, slack, clocks and
-electrical (runs/06_first_signoff.rst). Run 09 routes the flow of run 08 (a power grid whose via
-stacks meet the deck, repair with margins on the final route guides) from a clean build: on its
-routed database, before the change stage, sign-off's timing checks pass setup at every corner and
-functional hold, and miss one shift-mode hold endpoint, the skew of five port registers and the
-slew at four pins (runs/09_route_and_change_rounds.rst). The change stage, which moves those
-registers, delays the reset endpoint and repairs slew, routes only the nets that it changes; its
-result and the whole sign-off run on it are next.
+banks of 512 slots. The RTL is frozen (commit f478bb8).
+
+A whole run of the sign-off command on run 10's final database gave SIGNOFF PASS, in the func and
+shift modes at SS, TT and FF (runs/10_change_stage_and_swaps.rst). The block is still not signed
+off as this project defines it. That database was built by `make` stage by stage, with the routed
+database of run 09 kept in the build cache, and not by one `make signoff` from a clean checkout, and
+one own check fails: the hand-off Liberty models differ from the block's own port timing by more
+than 5 ps (signoff/pending, and the open items below). Release 1.0 is not made.
 
 ![routed layout](doc/layout.png)
 
-The picture shows run 09's routed design before the change stage (flow/finish.tcl's picture): bank 0
-in the north-west corner, bank 1 in the north-east corner, the arithmetic between them and the port
-logic in the south strip.
+The picture shows run 10's final layout (flow/finish.tcl's picture): bank 0 in the north-west
+corner, bank 1 in the north-east corner, the arithmetic between them and the port logic in the
+south strip.
 
 ## Targets and results
 
-Figures come from run 06 (`make handoff` with the flow of commit fb19686, then
-`signoff run signoff/nabeul_agg.toml -j 8 --record` and `make own-checks`, runs/06_first_signoff.rst)
-unless the row says otherwise. Coverage and mutants come from the same sign-off run. Rows that
-name run 09 come from `signoff run signoff/nabeul_agg.toml --only timing` on run 09's routed
-database before the change stage (flow of commit e52052a, finished in a scratch folder), which is
-no sign-off.
+Figures come from run 10 (`make handoff` with the flow of commit c069402 on run 09's
+routed database, then `signoff run signoff/nabeul_agg.toml -j 8 --record` and the own checks,
+runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sign-off run.
 
 | target | required | measured | state |
 |---|---|---|---|
-| clock, SS corner | 1.176 ns | run 09, routed, before the change stage: setup WNS +4.0 ps at SS, +135.0 at TT, +210.1 at FF (timing checks only) | met on the routed database; the change stage's result not judged |
-| hold | 8 ps uncertainty | run 09, before the change stage: func +0.8 ps at FF; shift -13.1 ps at SS, -4.6 at TT, -3.5 at FF, 1 endpoint (rst_n) | open, in signoff/pending |
+| clock, SS corner | 1.176 ns | setup WNS +5.0 ps at SS, +136.8 at TT, +211.6 at FF (func); +4.74 ns at SS in shift | met |
+| hold | 8 ps uncertainty | +13.5 ps at SS, +11.2 at TT, +8.8 at FF, in func and in shift | met |
 | throughput | at most 8 cycles per record | 8.000 (bench run `test=workload`) | met |
 | bit-exact results | model and RTL agree | bench, gatesim, equiv and rtl pass | met |
-| coverage | 90% lines and branches | coverage passes | met |
-| mutants | 26 of 30 and 14 of 20 | mutants passes, one survivor listed below | met |
+| coverage | 90% lines and branches | 100% of 1,121 lines and 523 branches | met |
+| mutants | 85% and 70% | 29 of 30 and 20 of 20, one survivor listed below | met |
 | clock crossings | listed and synchronized | crossings passes | met |
-| port-register skew | 58.8 ps of the mean | run 09, before the change stage: 84.9 ps at SS, 5 of 966 registers over | open, in signoff/pending |
-| electrical | Liberty and SDC limits | run 09, before the change stage: 4 pins over 320 ps slew at SS, worst 331.7 ps | open, in signoff/pending |
-| placed cells | about 50,000 | 75,473 with repair and tree cells | open: over plan |
-| outline | 2:1 at 53% | 261.90 x 130.95 um die, 58.7% after routing, frozen | met |
-| routability | no overflow, clean route | run 09: 0 overflow; 0 router markers after 7 passes in 1 h 20 min; run 06: routing passes | met (run 09 not judged by the routing check) |
-| DRC | clean | run 06: 198 M6.W.2 and 50 V7.M7.EN.1 markers in 76 of 378 windows; run 08's grid alone: none in two draws of 76 windows (commit acb6431) | grid fixed; routed design of run 08 not judged yet |
+| port-register skew | 58.8 ps of the mean | 55.1 ps at SS, 46.3 at TT, 42.4 at FF (0 of 966 registers over) | met |
+| electrical | Liberty and SDC limits | 0 pins over; worst slew 302.4 ps at SS against 320 | met |
+| clock slew at TT | 60 ps | 56.7 ps | met |
+| placed cells | about 50,000 | 75,804 with repair and tree cells (64,842 logic cells) | open: over plan |
+| outline | 2:1 at 53% | 261.90 x 130.95 um die, frozen; goals pass | met |
+| routability | no overflow, clean route | 0 overflow; 0 router markers; routing passes | met |
+| DRC | clean | drc passes on 76 of the die's 378 windows (258 rules) | met in the judged windows |
 | LVS | clean | lvs passes (metal traced to cell pins; ASAP7 has no device deck) | met |
-| static IR drop | 3% per rail | 0.66% (4.6 mV) | met |
-| power | sign-off power | 57.53 mW, 44.57 mW of it the macros' | measured |
-| idle power | at most 15% of full load | 11.50%, TT, with SPEF | met (own check) |
-| quarter-load power | at most 40% of full load | 34.26%, TT, with SPEF | met (own check) |
-| SLVT share | at most 32% | 0.43% (LVT 83.85%, RVT 15.72%) | met (own check) |
+| static IR drop | 3% per rail | 1.10% on VDD, 1.23% on VSS (8.6 mV) | met |
+| power | sign-off power | 57.60 mW, 44.57 mW of it the macros' (estimate: typical-only SRAM model) | measured |
+| idle power | at most 15% of full load | 12.06% of full-load standard-cell power, TT, with SPEF | met (own check) |
+| quarter-load power | at most 40% of full load | 34.64%, TT, with SPEF; full load within 0.11% of sign-off's standard-cell figure | met (own check) |
+| SLVT share | at most 32% | 2.19% of cell area, 3.01% of cells | met (own check) |
 | scan | 9 chains, 0 to 7 within 10% | shift simulation passes, 0 wrong bits | met (own check) |
 | reset | no control output unknown after reset | four-state simulation passes | met (own check) |
+| hand-off views | as the block | LEF, netlist, GDS and SDC pass; the Liberty models differ by more than 5 ps at 42 to 51 of 58 group checks a corner | open, in signoff/pending (own check) |
 
 ## Open items
 
-- signoff/pending lists three misses with run 09's figures on its routed database before the change
-  stage: one shift-mode hold endpoint (rst_n to the core reset synchronizer), port-register skew and
-  slew at SS. The rows for setup at SS and functional hold left the list, since sign-off's timing
-  checks found nothing under them on that database. Those figures come from a run of the timing
-  checks alone (`--only timing`), not from a whole sign-off run; drc, lvs, power, IR drop and the
-  function checks were not run on run 09.
-- The change stage's two rounds route only their own nets, with every other net held as special
-  wiring. In run 09's clock round (31 nets) the first attempt took 31 minutes (two router passes)
-  and left 3 markers on its nets, and a second attempt on the 5 nets that they named left 5
-  (runs/09_route_and_change_rounds.rst): a new cell's pin lies under a held wire. The clock round's
-  database is not judged, and the repair round has not run, so the change stage is open.
-- The flow's shift session reads the rst_n endpoint 28.0 ps later than sign-off (run 09), so the
-  clock round's margin is now 35 ps; run 09's clock round ran with 25 ps.
-- The port-register clock balance was tried in three clock trees (runs/07_port_balance_trials.rst,
-  commit 15dda6f, reverted in aa442b5). The late port registers now move in the change stage,
-  on extracted parasitics, and the tree stage is unchanged.
-- The register tree `clk_regs` holds 322 ungated registers whose late arrivals spread from 222 to
-  487 ps after the tree of run 08, with seven delay buffers (182 ps) ahead of its root. It is not
-  balanced yet.
-- The design holds 69,202 cells after synthesis and 75,473 placed, against a plan of about 50,000.
+- Release 1.0 is not made: `make signoff` has not been run from a clean checkout on the current
+  flow, and `signoff run --release` has not been run.
+- The hand-off Liberty models fail the view check (`make check-views`, signoff/pending). They are
+  written without the clock pin's driving cell and without the 5% derates on their checks, so input
+  hold reads up to 64 ps better in a model than in the block at SS, and output setup about 40 ps
+  better; the resets' arcs keep the synchronizers' clock latency. The integration notes give the
+  block's own port slacks to use instead.
+- The port-register step of the change stage's clock round (flow/scripts/port_clocks.tcl) finds
+  registers by the timer's names, which the database does not know for bus bits, so it looked at
+  only 23 of the 1,090 port registers. The swap stage caught the six bus-bit registers that were
+  late in run 10; the fix of the step itself redoes both change rounds, and waits for the next full
+  run.
+- The flow's repair session loads both corners, and its port budgets then take another reference
+  register than sign-off does (23 ps apart at SS in run 10). The repair margins and the swap
+  stage, which times each corner alone, cover it.
+- The register tree `clk_regs` holds 322 ungated registers behind seven delay buffers (162 ps at SS)
+  ahead of its root, and its arrivals spread widely. It is not balanced. The change stage's moves
+  and swaps bring its port registers within the skew limit, with 3.7 ps to spare at SS.
+- The design holds 69,202 cells after synthesis and 75,804 placed, against a plan of about 50,000.
 - The issue interval is legal from 8 to 10, not 6 to 10: the mean loop takes 8 cycles with the
-  operand registers at both units (doc/specification.rst, section Issue frame).
+  operand registers at both units (the *nabeul-agg specification*, section *Issue frame*).
 - A mutant survives that inverts `scan_enable` at the test pin of the merge input register's clock
   gate. It keeps that gate open, so the input registers load in every cycle, but the skid buffer
   reads them only at the edge after an accepted beat, when both hold the same beat. No output can
@@ -84,8 +81,11 @@ no sign-off.
 - The four-state reset simulation runs at five `ring_clk` phases with every valid at 0, four of
   them with unknown data inputs, but it has no traffic. The scan shift simulation has no delays,
   so shift timing rests on sign-off's shift mode.
-- The drc check judges 76 of the die's 378 windows. Run 08's grid was judged alone in two draws
-  (152 windows); the whole die has not been run.
+- The drc check judges 76 of the die's 378 windows. The whole die has not been run.
+- The GCLK outputs of the command crossing's two clock gates (`command_crossing.held_gate.gate` and
+  `command_crossing.load_gate.gate`) drive nothing; the view check found them, and they are left as
+  they are.
+- Every SPEF corner is the same extraction, because ASAP7 has one set of extraction rules.
 
 ## Build and test
 
@@ -99,18 +99,30 @@ benches and the mutants.
 `make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
 sign-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
 simulation through all nine chains, the four-state simulation after reset, the idle and quarter-load
-power ratios and the Vt mix, each followed by the bad inputs that it must reject. In run 06 the detailed route took 2 hours 59 minutes on 12 threads and
-the sign-off command 43 minutes on 8. `make handoff` stops after the views: GDS,
-netlist, LEF, a Liberty model per corner, SPEF per corner and both SDC files, in
-build/nabeul_agg/handoff/. Every stage writes a checkpoint and is redone only when the content of
-its inputs changes. Between the detailed route and the finishing stage, `make eco` runs the change
-stage in two rounds, each with its own database: the clock round (`make eco-clocks`) puts delay
-cells on the shift-mode reset endpoints and moves the late port registers, and the repair round
-repairs slew, setup and hold on the parasitics extracted after it. Each round routes only the nets
-that it changed, with every other net held as it was routed (flow/eco_route.py), and
-`make test-hold-wiring` checks the wire decoder behind that on the routed database, with two faults
-that it must reject. `make grid-check`
+power ratios, the Vt mix and the check of the hand-off views, each followed by the bad inputs that it
+must reject. Every stage writes a checkpoint and is redone only when the content of its inputs
+changes.
+
+Between the detailed route and the finishing stage, `make eco` runs the change stage in two rounds,
+each with its own database. The clock round (`make eco-clocks`) puts delay cells on the shift-mode
+reset endpoints and moves the late port registers, and routes only the nets that it changed, with
+every other net held as it was routed (flow/eco_route.py; `make test-hold-wiring` checks the wire
+decoder behind that, with two faults that it must reject). The repair round repairs slew, setup and
+hold on the parasitics extracted after it, and then routes the whole block again from the kept guides
+(flow/eco_route_full.tcl). `make vt-swap` then times each corner in a session of its own, as
+sign-off does, and swaps cells on the last setup misses and the clock leaves of late port registers
+to SLVT, on the routed database alone and without touching a wire.
+
+`make handoff` stops after the views: GDS, netlist, LEF, a Liberty model for each of SS, TT and FF
+(each written in a session of its own), SPEF per corner, both SDC files and a manifest, in
+build/nabeul_agg/handoff/. The power reports and their summary join them in handoff/power/ when the
+own checks run. `make check-views` reads those views as an integrator would. `make grid-check`
 streams the power grid alone and runs sign-off's drc on it.
+
+In run 10 the change stage's two routes took 30 minutes and 1 hour 10 minutes at 12 threads, and the
+sign-off command about 25 minutes at 8. From the stage times of runs 09 and 10, `make signoff` from
+a clean checkout should take about 5 hours on this machine (15 cores); it has not yet been run in
+one go on the current flow.
 
 On this machine `.ci/run` took 22 minutes 44 seconds from a clean clone of commit ec794a6, with a
 detailed route running beside it.
