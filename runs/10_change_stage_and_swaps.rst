@@ -138,6 +138,10 @@ open nets, and it was stopped there. The stage of commit b254843 failed on its o
 it wrote a database. A whole run on the final database before signoff/pending was updated gave
 SIGNOFF FAIL only for the three rows that had nothing under them.
 
+`signoff run signoff/nabeul_agg.toml --release -j 8` on the same database, from commit 1e471a2 (23
+minutes), gave SIGNOFF PASS with 29 checks, its record check among them: every main figure lay
+within 2% of runs/signoff.csv.
+
 Own checks
 ----------
 

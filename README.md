@@ -11,7 +11,9 @@ shift modes at SS, TT and FF (runs/10_change_stage_and_swaps.rst). The block is 
 off as this project defines it. That database was built by `make` stage by stage, with the routed
 database of run 09 kept in the build cache, and not by one `make signoff` from a clean checkout, and
 one own check fails: the hand-off Liberty models differ from the block's own port timing by more
-than 5 ps (signoff/pending, and the open items below). Release 1.0 is not made.
+than 5 ps (signoff/pending, and the open items below). `signoff run signoff/nabeul_agg.toml --release`
+on the same database, from commit 1e471a2, also gave SIGNOFF PASS (29 checks, record included), but
+release 1.0 is not made until `make signoff` from a clean checkout repeats it.
 
 ![routed layout](doc/layout.png)
 
@@ -54,7 +56,7 @@ runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sig
 ## Open items
 
 - Release 1.0 is not made: `make signoff` has not been run from a clean checkout on the current
-  flow, and `signoff run --release` has not been run.
+  flow. `signoff run --release` passed on run 10's database (commit 1e471a2).
 - The hand-off Liberty models fail the view check (`make check-views`, signoff/pending). They are
   written without the clock pin's driving cell and without the 5% derates on their checks, so input
   hold reads up to 64 ps better in a model than in the block at SS, and output setup about 40 ps
