@@ -265,11 +265,14 @@ $(HANDOFF)/$(DESIGN).lef: $(BUILD)/keys/abstract.key $(BUILD)/final.odb
 abstract: $(HANDOFF)/$(DESIGN).lef
 
 $(BUILD)/keys/timing_model.key: $(BUILD)/keys/extract.key FORCE
-	$(call write_key,$< flow/timing_model.tcl flow/scripts/typical_libs.tcl constraints/$(DESIGN).func.sdc,kit)
+	$(call write_key,$< flow/timing_model.tcl flow/scripts/typical_libs.tcl flow/scripts/model_margins.py \
+	  constraints/$(DESIGN).func.sdc,kit)
 
-# one corner a session
+# one corner a session; OpenSTA's model, then its checks with the derates and an earliest clock-to-output arc
 $(HANDOFF)/$(DESIGN).%.lib: $(BUILD)/keys/timing_model.key $(HANDOFF)/$(DESIGN).%.spef $(LIBS)
 	CORNER=$* $(OPENROAD) flow/timing_model.tcl $(call run_log,timing_model_$*)
+	$(PYTHON) flow/scripts/model_margins.py --model $(BUILD)/timing_model.$*.raw.lib \
+	  --margins $(BUILD)/timing_model.$*.margins --output $@
 
 timing-models: $(TIMING_MODELS)
 
@@ -291,7 +294,7 @@ handoff: $(addprefix $(HANDOFF)/$(DESIGN),.gds .v .lef .func.sdc .shift.sdc) $(S
 # hand-off views read as an integrator reads them, and the faults that the check must reject
 .PHONY: check-views test-check-views
 
-VIEW_FAULTS := pin_side setup_arc missing_cell missing_view
+VIEW_FAULTS := pin_side setup_arc output_hold missing_cell missing_view
 
 check-views: handoff
 	$(PYTHON) flow/scripts/check_views.py --handoff $(HANDOFF) --build $(BUILD) $(call run_log,check_views)

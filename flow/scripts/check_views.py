@@ -22,6 +22,10 @@ SUPPLY_LAYER = "M9"
 # load alone. That is a few ps, and 5 ps allows for it and for nothing more
 TOLERANCE_PS = 5.0
 
+# the model stands for the block without an input driver, since the top drives its pins with its own cells,
+# so the block is timed here from its SDC without set_driving_cell, as the model was written
+DRIVER = re.compile(r"^\s*set_driving_cell\s")
+
 # LEF coordinates are written in nm
 LEF_GRID_UM = 0.0005
 
@@ -556,7 +560,7 @@ foreach key [array names ::clock_arrival::chosen] {{
 """
 
 # the wrapper reads the block's own SDC: delays move by the block's reference arrivals, and the driving cell goes,
-# because the model was written without it
+# as in the block session. Its derates apply to the model's delay arcs, as at a top; the model's checks hold them
 MODEL_SCRIPT = """read_liberty {model}
 read_verilog {wrapper}
 link_design {top}
@@ -659,9 +663,13 @@ def write_wrapper(path, ports):
 def timing_sessions(arguments, corner, ports, work, environment, verdicts):
     groups = " ".join(f"{name} {direction} {bits}" for name, direction, bits in port_groups(ports))
     handoff = arguments.handoff
+    block_sdc = work / f"block_{corner}.sdc"
+    lines = [line for line in (handoff / f"{DESIGN}.func.sdc").read_text().splitlines() if not DRIVER.match(line)]
+    if any("set_driving_cell" in line for line in lines):
+        raise Failure(f"{DESIGN}.func.sdc sets a driving cell in a form that this check does not remove")
+    block_sdc.write_text("\n".join(lines) + "\n")
     block = BLOCK_SCRIPT.format(corner=corner, design=DESIGN, netlist=tcl_word(handoff / f"{DESIGN}.v"),
-                                spef=tcl_word(handoff / f"{DESIGN}.{corner}.spef"),
-                                sdc=tcl_word(handoff / f"{DESIGN}.func.sdc"))
+                                spef=tcl_word(handoff / f"{DESIGN}.{corner}.spef"), sdc=tcl_word(block_sdc))
     block += GROUP_SLACKS.format(groups=groups)
     lines, block_log = run_session(openroad(arguments), f"block_{corner}", block, work, environment, arguments.timeout)
     block_slacks, block_clocks, facts = read_slacks(lines, block_log)

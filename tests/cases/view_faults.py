@@ -13,6 +13,7 @@ FAULTS = {
     "setup_arc": ("slow record_key setup", ["--parts", "liberty", "--corners", "slow"]),
     "missing_cell": (f"{DESIGN}.v differs from", ["--parts", "netlist"]),
     "missing_view": (f"no {DESIGN}.fast.spef", ["--parts", "liberty", "--corners", "fast"]),
+    "output_hold": ("slow result_data hold", ["--parts", "liberty", "--corners", "slow"]),
 }
 SHIFT_PS = 20.0
 
@@ -88,6 +89,36 @@ def setup_arc(output):
         lines[row] = re.sub(r'"[-0-9.]+"', f'"{value(row) + SHIFT_PS:.5f}"', lines[row])
     target.write_text("".join(lines))
     print(f"setup_arc: {worst} setup later by {SHIFT_PS:g} ps")
+
+
+# the earliest clock-to-output arc of every result_data bit, the second rising_edge arc of its pin, later by SHIFT_PS
+def output_hold(output):
+    source, target = replace(output, f"{DESIGN}.slow.lib")
+    lines = source.read_text().splitlines(keepends=True)
+    pin = None
+    edges = 0
+    table = False
+    moved = set()
+    for index, line in enumerate(lines):
+        named = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if named:
+            pin = named.group(1)
+            edges = 0
+        elif re.search(r"timing_type\s*:\s*rising_edge\s*;", line):
+            edges += 1
+        elif re.match(r"\s*cell_(rise|fall)\(", line):
+            table = True
+        elif table and re.match(r'\s*values\("', line):
+            table = False
+            if pin and pin.startswith("result_data[") and edges == 2:
+                numbers = re.search(r'values\("([^"]+)"\)', line).group(1).split(",")
+                shifted = ",".join(f"{float(number) + SHIFT_PS:.5f}" for number in numbers)
+                lines[index] = re.sub(r'values\("[^"]+"\)', f'values("{shifted}")', line)
+                moved.add(pin)
+    if len(moved) != 128:
+        raise SystemExit(f"{len(moved)} result_data bits with a second clock-to-output arc in {source}, not 128")
+    target.write_text("".join(lines))
+    print(f"output_hold: the earliest clock-to-output of {len(moved)} result_data bits later by {SHIFT_PS:g} ps")
 
 
 # the first standard cell of the netlist is left out
