@@ -129,11 +129,20 @@ The least hold slack at the ports is 13.9 ps at FF, on ``ring_in_frame``, and 21
 ``clk`` port (``merge_data``). Hold inside a block timed flat at the chip has read 4 to 6 ps worse
 than the block alone, so that margin covers flat timing.
 
-The Liberty models do not reproduce these figures within 5 ps. They are written without the clock
-pin's driving cell and without the 5% derates on their checks, so input hold reads 22 to 64 ps
-better in the models than in the block at SS and output setup about 40 ps better. The resets'
-models keep the synchronizers' clock latency. Chip timing should therefore take hold at the
-block's inputs from the table above, or time the block flat from its netlist and SPEF.
+The Liberty models stand for the block without an input driver, since the chip drives the pins
+with its own cells and times their delay into the models' pin capacitances. Timed so, each model
+agrees with the block within 1.8 ps at every port group and corner (run 12). The table above keeps
+sign-off's BUFx4 driver, so it reads input setup 11 to 18 ps lower at SS than a model does with no
+driver, and input hold up to 10 ps higher.
+
+The models' setup and hold checks hold the block's 5% derates, since a top's derates reach a
+model's delay arcs and not its checks; the clock-to-output arcs are nominal, and the chip's derates
+apply to them as to any cell. Each output has two clock-to-output arcs from its clock, the latest
+and the earliest; the earliest carries the SDF condition ``earliest`` and no ``when``, so both are
+always active, and setup takes the one and hold the other. The setup arcs of ``rst_n`` and
+``ring_rst_n`` leave the synchronizers' clock latency out, so the chip should bound both pins as
+the block's functional-mode constraints do, with ``set_max_delay -ignore_clock_latency`` (one
+``clk`` period for ``rst_n``, one ``ring_clk`` period for ``ring_rst_n``).
 
 Power
 =====
@@ -177,7 +186,7 @@ view                         content
 ============================ ==================================================================
 GDS                          layout of the block, with the macros and cells from the ASAP7 kit
 LEF                          abstract with the outline, pins and routing blockages
-Liberty                      timing model of the block at SS and at FF
+Liberty                      timing model of the block at SS, TT and FF, one corner a session
 netlist                      final Verilog netlist after routing and ECOs
 SPEF                         extracted parasitics, one file for each corner
 SDC                          constraints of the functional and scan shift modes

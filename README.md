@@ -6,12 +6,18 @@ command turns every occupied slot into means, variances, correlation and a regre
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
 banks of 512 slots. The RTL is frozen (commit f478bb8).
 
-Release 1.0 is this commit (tag v1.0). Its flow is that of commit 842e40b, on which `make signoff`
-ran from a clean checkout (run 11, runs/11_clean_checkout.rst): SIGNOFF PASS in the func and shift
-modes at SS, TT and FF, and every figure below repeated exactly. The block is signed off by the
-sign-off command. One own check of the hand-off fails: the Liberty models differ from the block's
-own port timing by more than 5 ps (signoff/pending, and the open items below), so `make signoff`
-exits with an error on that check alone.
+Release 1.0 is commit 79cae3e (tag v1.0). Its flow is that of commit 842e40b, on which `make
+signoff` ran from a clean checkout (run 11, runs/11_clean_checkout.rst): SIGNOFF PASS in the func
+and shift modes at SS, TT and FF, and every figure below repeated exactly. The block is signed off
+by the sign-off command. In release 1.0 one own check of the hand-off fails: its Liberty models
+differ from the block's port timing by more than 5 ps.
+
+Since release 1.0, the Liberty models carry the block's derated checks and an earliest
+clock-to-output arc, and the view check times the block without the input driver, as the models
+are written (commit 981c92d). On run 10's final database, which run 11 repeated, every port group
+now agrees within 1.8 ps at all three corners, and signoff/pending is empty (run 12,
+runs/12_liberty_models.rst). That change redoes only the Liberty models and the checks after them;
+`make signoff` from a clean checkout has not been run on it.
 
 ![routed layout](doc/layout.png)
 
@@ -50,15 +56,13 @@ runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sig
 | SLVT share | at most 32% | 2.19% of cell area, 3.01% of cells | met (own check) |
 | scan | 9 chains, 0 to 7 within 10% | shift simulation passes, 0 wrong bits | met (own check) |
 | reset | no control output unknown after reset | four-state simulation passes | met (own check) |
-| hand-off views | as the block | LEF, netlist, GDS and SDC pass; the Liberty models differ by more than 5 ps at 42 to 51 of 58 group checks a corner | open, in signoff/pending (own check) |
+| hand-off views | as the block | LEF, netlist, GDS and SDC pass; Liberty models within 1.8 ps of the block at every port group and corner (run 12; v1.0: 42 to 51 of 58 group checks over 5 ps) | met (own check) |
 
 ## Open items
 
-- The hand-off Liberty models fail the view check (`make check-views`, signoff/pending). They are
-  written without the clock pin's driving cell and without the 5% derates on their checks, so input
-  hold reads up to 64 ps better in a model than in the block at SS, and output setup about 40 ps
-  better; the resets' arcs keep the synchronizers' clock latency. The integration notes give the
-  block's own port slacks to use instead.
+- The Liberty models' earliest clock-to-output arcs carry the SDF condition `earliest` (OpenSTA
+  keeps only one of two equal arcs), and their tables are the latest arc's moved by one
+  difference taken at the 10 fF load (run 12).
 - The port-register step of the change stage's clock round (flow/scripts/port_clocks.tcl) finds
   registers by the timer's names, which the database does not know for bus bits, so it looked at
   only 23 of the 1,090 port registers. The swap stage caught the six bus-bit registers that were
