@@ -32,3 +32,4 @@ run,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,area_u
 10,c069402,sign-off of the final database,5.0,0,8.8,0,0,75804,11345,SIGNOFF PASS; port skew 55.1 ps at SS; worst slew 302.4 ps; IR 1.23%; power 57.60 mW; drc on 76 of 378 windows
 11,842e40b,make signoff from a clean checkout,5.0,0,8.8,0,0,75804,11345,SIGNOFF PASS; own checks pass but the view check; every signoff.csv figure equal to run 10; 5 h 8 min
 12,981c92d,Liberty models and view check,,,,,,,,run 10 final database; 0 of 58 group checks a corner over 5 ps; largest 1.8 ps; five view faults fail as they must
+13,e572530,make signoff from a clean checkout (release 1.1),5.0,0,8.8,0,0,75804,11345,SIGNOFF PASS; own checks pass; layout and views equal to runs 10 and 12; --release SIGNOFF PASS; 5 h 20 min

@@ -6,18 +6,16 @@ command turns every occupied slot into means, variances, correlation and a regre
 block is hardened flat on ASAP7 at 850 MHz (SS, 0.63 V, 100 C) with six fakeram_256x128 macros in two
 banks of 512 slots. The RTL is frozen (commit f478bb8).
 
-Release 1.0 is commit 79cae3e (tag v1.0). Its flow is that of commit 842e40b, on which `make
-signoff` ran from a clean checkout (run 11, runs/11_clean_checkout.rst): SIGNOFF PASS in the func
-and shift modes at SS, TT and FF, and every figure below repeated exactly. The block is signed off
-by the sign-off command. In release 1.0 one own check of the hand-off fails: its Liberty models
-differ from the block's port timing by more than 5 ps.
+Release 1.1 (tag v1.1) is the commit that records run 13. Its flow is that of commit e572530, on
+which `make signoff` ran from a clean checkout (run 13, runs/13_release_1_1.rst): SIGNOFF PASS in
+the func and shift modes at SS, TT and FF, every own check passing, and the netlists, layout, SPEF
+and Liberty models equal to those behind the figures below. `signoff run --release` passed on that
+database. The block is signed off by the sign-off command.
 
-Since release 1.0, the Liberty models carry the block's derated checks and an earliest
-clock-to-output arc, and the view check times the block without the input driver, as the models
-are written (commit 981c92d). On run 10's final database, which run 11 repeated, every port group
-now agrees within 1.8 ps at all three corners, and signoff/pending is empty (run 12,
-runs/12_liberty_models.rst). That change redoes only the Liberty models and the checks after them;
-`make signoff` from a clean checkout has not been run on it.
+Release 1.0 (commit 79cae3e, tag v1.0) has the same layout. Its Liberty models differed from the
+block's port timing by more than 5 ps at 42 to 51 of the 58 group checks a corner, so one own check
+of the hand-off failed there (run 11). Release 1.1 carries the models of commit 981c92d, which agree
+within 1.8 ps (run 12).
 
 ![routed layout](doc/layout.png)
 
@@ -29,8 +27,9 @@ south strip.
 
 Figures come from run 10 (`make handoff` with the flow of commit c069402 on run 09's
 routed database, then `signoff run signoff/nabeul_agg.toml -j 8 --record` and the own checks,
-runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sign-off run. Run 11,
-`make signoff` from a clean checkout of commit 842e40b, gave the same figures.
+runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sign-off run. Runs 11
+and 13, `make signoff` from clean checkouts of commits 842e40b and e572530, gave the same figures
+and the same layout.
 
 | target | required | measured | state |
 |---|---|---|---|
@@ -56,7 +55,7 @@ runs/10_change_stage_and_swaps.rst). Coverage and mutants come from the same sig
 | SLVT share | at most 32% | 2.19% of cell area, 3.01% of cells | met (own check) |
 | scan | 9 chains, 0 to 7 within 10% | shift simulation passes, 0 wrong bits | met (own check) |
 | reset | no control output unknown after reset | four-state simulation passes | met (own check) |
-| hand-off views | as the block | LEF, netlist, GDS and SDC pass; Liberty models within 1.8 ps of the block at every port group and corner (run 12; v1.0: 42 to 51 of 58 group checks over 5 ps) | met (own check) |
+| hand-off views | as the block | LEF, netlist, GDS and SDC pass; Liberty models within 1.8 ps of the block at every port group and corner (runs 12 and 13; v1.0: 42 to 51 of 58 group checks over 5 ps) | met (own check) |
 
 ## Open items
 
@@ -120,11 +119,13 @@ to SLVT, on the routed database alone and without touching a wire.
 (each written in a session of its own), SPEF per corner, both SDC files and a manifest, in
 build/nabeul_agg/handoff/. The power reports and their summary join them in handoff/power/ when the
 own checks run. `make check-views` reads those views as an integrator would. `make grid-check`
-streams the power grid alone and runs sign-off's drc on it.
+streams the power grid alone and runs sign-off's drc on it. flow/scripts/compare_builds.py compares two build folders file by file, as a repeated run is
+judged (run 13).
 
 In run 10 the change stage's two routes took 30 minutes and 1 hour 10 minutes at 12 threads, and the
-sign-off command about 25 minutes at 8. From the stage times of runs 09 and 10, `make signoff` from
-a clean checkout took 5 hours 8 minutes on this machine (15 cores) in run 11.
+sign-off command about 25 minutes at 8. `make signoff` from a clean checkout took 5 hours 8 minutes
+in run 11 and 5 hours 20 minutes in run 13 on this machine (15 cores), of which the sign-off command took 43
+minutes at 4 with a release run beside it.
 
 On this machine `.ci/run` took 22 minutes 44 seconds from a clean clone of commit ec794a6, with a
 detailed route running beside it.
