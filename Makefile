@@ -361,7 +361,7 @@ signoff-function:
 ci: model-test unit-test signoff-function ci-place
 
 # the project's own gate-level checks on the final netlist, each with the faults that it must reject
-.PHONY: gate-scan gate-reset test-gate-scan test-gate-reset power-ratio test-power-ratio own-checks signoff
+.PHONY: gate-scan gate-reset gate-traffic test-gate-scan test-gate-reset test-gate-traffic power-ratio test-power-ratio own-checks signoff
 
 GATE_NETLIST ?= $(BUILD)/final.v
 
@@ -378,6 +378,13 @@ gate-reset: $(GATE_NETLIST)
 test-gate-reset: $(GATE_NETLIST)
 	$(PYTHON) tests/gate/run_gate.py reset --netlist $(GATE_NETLIST) --fault hold
 	$(PYTHON) tests/gate/run_gate.py reset --netlist $(GATE_NETLIST) --fault input
+
+# four-state traffic with each reset at its minimum length in mid-traffic
+gate-traffic: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py traffic --netlist $(GATE_NETLIST)
+
+test-gate-traffic: $(GATE_NETLIST)
+	$(PYTHON) tests/gate/run_gate.py traffic --netlist $(GATE_NETLIST) --fault unknown_record
 
 POWER_OUT := build/power/final
 POWER_SPEF ?= $(HANDOFF)/$(DESIGN).typical.spef
@@ -408,7 +415,7 @@ test-power-ratio:
 	done
 
 # every own check runs, and the target fails afterwards if any of them failed
-OWN_CHECKS := gate-scan test-gate-scan gate-reset test-gate-reset power-ratio test-power-ratio vt-mix test-vt-mix \
+OWN_CHECKS := gate-scan test-gate-scan gate-reset test-gate-reset gate-traffic test-gate-traffic power-ratio test-power-ratio vt-mix test-vt-mix \
   check-views test-check-views
 own-checks: $(GATE_NETLIST)
 	@failed=""; \

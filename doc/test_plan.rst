@@ -78,6 +78,7 @@ pass-through two cycles in every state (DR3)         every run, the pass-through
 correlation for tiny m2 (DR11)                       ``arith``
 idle, quarter and full-load activity                 ``idle``, ``quarter``, ``workload``
 no control output unknown after reset                four-state reset simulation (below)
+no output unknown through resets in mid-traffic      four-state traffic simulation (below)
 scan chains shift every flop                         scan shift simulation of the final netlist
 ==================================================== ================================================
 
@@ -162,6 +163,21 @@ edge at 0.9, 3.4, 6.3, 8.8 and 9.9 ns, which spreads the ring reset over one rin
 the core reset. The run at 6.3 ns keeps the data inputs at 0, and the other four leave them
 unknown.
 
+The four-state traffic simulation (tests/gate/reset_traffic_tb.sv, ``make gate-traffic``) starts
+the final netlist from an unknown state with both resets at their minimum length, and then sends
+records, partial states, pass-through beats with random credits, ring reads and writes, and a
+result port held back in a random quarter of the cycles. In that traffic it pulls ``rst_n`` alone
+low for its minimum length after the fourth record, then ``ring_rst_n`` alone during ring reads,
+then both together right after a COMMAND write. After the last reset it sends 41 records (one of
+them a record spill) and two partial states, writes COMMAND and waits for the walk. From the first
+release of ``rst_n`` on, every control output must be known at every ``clk`` and ``ring_clk``
+sample, and ``result_data``, ``pass_out_data`` with ``pass_out_side`` and ``ring_out_frame`` in
+every cycle whose valid is 1. The registers read over the ring after the walk must be known, the
+walk must send at least the ten occupied slots, and one record spill must leave. It runs with two
+seeds of the bench's generator. It checks known values only: the result values are checked by the
+bench and by gatesim. ``make test-gate-traffic`` makes the ``x`` of one record after the last reset
+unknown and passes only if the simulation then reports unknown result data.
+
 Gaps
 ====
 
@@ -171,7 +187,8 @@ Gaps
   ``shift`` the RTL and the netlist differ, and a reset follows every shift. No port shows the
   difference, and a check of the registers themselves would have to read inside the design, which
   the bench does not do.
-* The four-state simulation has no traffic. Resets in mid-traffic are simulated in two states
-  only.
+* The four-state traffic simulation runs one order of the three resets, each at one point of the
+  traffic, and sends no SEED write. The reset cases at every cycle of a transfer are simulated in
+  two states only.
 * The shift in the bench has no delays, so shift timing rests on the timing sign-off of the
   ``shift`` mode.

@@ -14,8 +14,8 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
 SRAM_MODEL = ROOT / "tb" / "models" / "fakeram_256x128.v"
-BENCHES = {"scan": HERE / "scan_shift_tb.sv", "reset": HERE / "reset_x_tb.sv"}
-FAULTS = {"scan": ("scan_enable", "link"), "reset": ("hold", "input")}
+BENCHES = {"scan": HERE / "scan_shift_tb.sv", "reset": HERE / "reset_x_tb.sv", "traffic": HERE / "reset_traffic_tb.sv"}
+FAULTS = {"scan": ("scan_enable", "link"), "reset": ("hold", "input"), "traffic": ("unknown_record",)}
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 # The clock tree has no delay in this simulation, so every flop output moves 20 ps after the edge
@@ -26,6 +26,9 @@ CLOCK_TO_OUTPUT_NS = 0.02
 # reset over one ring_clk period against the core reset. The first run keeps every input at 0, and
 # the others leave the data inputs unknown behind valids of 0.
 RESET_RUNS = ((6300, False), (900, True), (3400, True), (8800, True), (9900, True))
+
+# The traffic check runs once for each of these seeds of the bench's back-pressure and pass-through beats.
+TRAFFIC_SEEDS = (1, 2)
 
 COMPILE_TIMEOUT = 3600
 SIMULATION_TIMEOUT = 7200
@@ -351,7 +354,7 @@ def simulate(check, netlist_path, library, directory, runs):
         print(f"simulation {index + 1} of {len(runs)}: {time.monotonic() - begun:.0f} s")
         lines = log.read_text().splitlines()
         for line in lines:
-            if line.startswith(("FAIL", "PASS", "chain", "reset", "first", "readies")):
+            if line.startswith(("FAIL", "PASS", "chain", "reset", "first", "readies", "traffic", "miss")):
                 print(line)
         if status != 0:
             raise CheckError(f"vvp exited with {status}, see {log}")
@@ -419,6 +422,20 @@ def check_reset(netlist, kit, directory, fault, plusargs):
     return simulate("reset", netlist_path, library, directory, runs), expected
 
 
+def check_traffic(netlist, kit, directory, fault, plusargs):
+    plusargs = plusargs + reset_plusargs()
+    runs = [plusargs + [f"+seed={seed}"] for seed in TRAFFIC_SEEDS]
+    expected = None
+    # the fault is one accepted record with an unknown x, which reaches the walk's results
+    if fault is not None:
+        print("fault: record_x of one record after the last reset is unknown")
+        runs = [runs[0] + ["+unknown_record"]]
+        expected = r"FAIL: result_data unknown \d+ times"
+    library = directory / "cells.v"
+    kit.write_library(netlist.cells() - {"fakeram_256x128"}, library)
+    return simulate("traffic", netlist.path, library, directory, runs), expected
+
+
 def main():
     parser = argparse.ArgumentParser(description="gate-level scan shift and reset checks of a netlist")
     parser.add_argument("check", choices=sorted(BENCHES))
@@ -448,8 +465,10 @@ def main():
         plusargs = [f"+{plusarg}" for plusarg in arguments.plusarg]
         if arguments.check == "scan":
             failures, expected = check_scan(netlist, kit, directory, arguments.fault, plusargs)
-        else:
+        elif arguments.check == "reset":
             failures, expected = check_reset(netlist, kit, directory, arguments.fault, plusargs)
+        else:
+            failures, expected = check_traffic(netlist, kit, directory, arguments.fault, plusargs)
     except CheckError as error:
         print(f"ERROR: {error}")
         return 1
