@@ -17,6 +17,12 @@ block's port timing by more than 5 ps at 42 to 51 of the 58 group checks a corne
 of the hand-off failed there (run 11). Release 1.1 carries the models of commit 981c92d, which agree
 within 1.8 ps (run 12).
 
+Since release 1.1, the own checks hold a four-state traffic check (`make gate-traffic`, commit
+29db965). It takes the final netlist from an unknown state through traffic, and through each
+reset at its minimum length in mid-traffic. On run 13's final netlist it passes with two seeds, and
+its fault case fails as it must (runs/13_release_1_1.rst). `make signoff` from a clean checkout has
+not run with it.
+
 ![routed layout](doc/layout.png)
 
 The picture shows run 10's final layout (flow/finish.tcl's picture): bank 0 in the north-west
@@ -54,7 +60,7 @@ and the same layout.
 | quarter-load power | at most 40% of full load | 34.64%, TT, with SPEF; full load within 0.11% of sign-off's standard-cell figure | met (own check) |
 | SLVT share | at most 32% | 2.19% of cell area, 3.01% of cells | met (own check) |
 | scan | 9 chains, 0 to 7 within 10% | shift simulation passes, 0 wrong bits | met (own check) |
-| reset | no control output unknown after reset | four-state simulation passes | met (own check) |
+| reset | no control output unknown after reset | four-state simulation passes; four-state traffic with each reset in mid-traffic passes (since 1.1, on run 13's netlist) | met (own check) |
 | hand-off views | as the block | LEF, netlist, GDS and SDC pass; Liberty models within 1.8 ps of the block at every port group and corner (runs 12 and 13; v1.0: 42 to 51 of 58 group checks over 5 ps) | met (own check) |
 
 ## Open items
@@ -81,7 +87,8 @@ and the same layout.
   reads them only at the edge after an accepted beat, when both hold the same beat. No output can
   show it; it costs only power.
 - The four-state reset simulation runs at five `ring_clk` phases with every valid at 0, four of
-  them with unknown data inputs, but it has no traffic. The scan shift simulation has no delays,
+  them with unknown data inputs. The four-state traffic check runs one order of the three resets,
+  each at one point of the traffic, with no SEED write. The scan shift simulation has no delays,
   so shift timing rests on sign-off's shift mode.
 - The drc check judges 76 of the die's 378 windows. The whole die has not been run.
 - The GCLK outputs of the command crossing's two clock gates (`command_crossing.held_gate.gate` and
@@ -100,7 +107,7 @@ benches and the mutants.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off views, runs the
 sign-off command on the result, and then the project's own checks (`make own-checks`): the scan shift
-simulation through all nine chains, the four-state simulation after reset, the idle and quarter-load
+simulation through all nine chains, the four-state simulations after reset and in traffic, the idle and quarter-load
 power ratios, the Vt mix and the check of the hand-off views, each followed by the bad inputs that it
 must reject. Every stage writes a checkpoint and is redone only when the content of its inputs
 changes.
