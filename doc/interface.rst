@@ -88,7 +88,11 @@ the sink takes the beat, and ``result_ready`` can change in any cycle. Every fun
 the block changes only at a clock edge, reset included.
 
 With the result port not held back and no partial states arriving, the unit takes one record per
-N cycles on average for any sequence of keys, same key back to back included.
+N cycles on average for any sequence of keys, same key back to back included. With
+``result_ready`` at 1 and the unit otherwise idle, the sink takes the first beat of a record spill
+10 to N + 9 edges after the edge that takes the record, and the first beat of a partial spill 11 to
+N + 10 edges after the edge that takes its third beat, so at most 17 and 18 edges at the chosen N.
+The frame phase at the take sets the time within that range.
 
 Records
 =======
@@ -219,9 +223,10 @@ address  name       access reset   meaning
 ======== ========== ====== ======= ===============================================================
 
 A write to another address, or to a read-only register, is executed and has no effect. A read of
-another address returns 0. Both set done. A COMMAND write with bit 0 at 0 has no effect. Counters
-are 32 bits wide and wrap. RECORDS to FRAMING are counted in the core and reset by ``rst_n``. SEED,
-IGNORED and the pending bits are held on the ring side and reset by ``ring_rst_n``.
+another address returns 0. Both set done. A COMMAND write with bit 0 at 0 has no effect and is not
+counted in IGNORED. Counters are 32 bits wide and wrap. RECORDS to FRAMING are counted in the core
+and reset by ``rst_n``. SEED, IGNORED and the pending bits are held on the ring side and reset by
+``ring_rst_n``.
 
 === ==================== ================================================================
 bit name                 meaning
@@ -232,15 +237,19 @@ bit name                 meaning
 3   seed pending         a SEED value is crossing to the core or waits to be sent
 4   command pending      a COMMAND is crossing to the core
 5   seed waiting         a seed has reached the core and has not yet taken effect
-6   work                 a record or partial state is in flight or queued in the core
+6   work                 a record or partial state is in flight or queued, the collector
+                         holds beats of an unfinished partial state or discards an overlong
+                         one, or result beats wait to leave
 === ==================== ================================================================
 
-Bits 31:7 read 0. After a ring reset STATUS reads 0x9 (busy, seed pending) until the reset value
-of SEED has crossed to the core. Bits 1, 2, 5 and 6 and the counters RECORDS to FRAMING are read from ring-side
-copies that the core refreshes continuously through a clock crossing, so they trail the core by
-a few ``ring_clk`` cycles. Bits 3 and 4 are set by the write itself and are cleared only when the
-crossing has completed and a refresh started after its completion has arrived. A STATUS read issued
-right after a SEED or COMMAND write therefore reports busy.
+Bits 31:7 read 0. Bits 1, 2, 5 and 6 and the counters RECORDS to FRAMING are read from ring-side
+copies that the core refreshes continuously through a clock crossing, so while the core is out of
+reset they trail it by a few ``ring_clk`` cycles. Bits 3 and 4 are set by the write itself and are
+cleared only when the crossing has completed and a refresh started after its completion has
+arrived. A STATUS read issued right after a SEED or COMMAND write therefore reports busy. After a
+ring reset STATUS reads 0x9 (busy, seed pending) until the second refresh after the reset has
+arrived. Bits 1, 2, 5 and 6 then follow the copies, and bit 3 stays set until the reset SEED's
+crossing has completed and a refresh started after it has arrived.
 
 Hash
 ====
@@ -309,9 +318,9 @@ Where requests meet
        right after every finalize walk, and also whenever the table is empty and idle. A seed that
        reaches the core while one waits replaces it. Until then the old seed hashes every record
        and partial state.
-   * - COMMAND while a command is pending or a walk runs
+   * - a write of 1 to COMMAND bit 0 while a command is pending or a walk runs
      - The write is ignored and counted in IGNORED. The state seen is the ring-side pending bit and
-       the latest refreshed copy of bit 1. A COMMAND written after a ring reset before the second
+       the latest refreshed copy of bit 1. Such a write after a ring reset before the second
        refresh has arrived is ignored in the same way.
    * - COMMAND during the clear after a core reset
      - The walk starts once the clear is done and sends nothing, because the table is empty. The
@@ -373,25 +382,29 @@ It is at least 256 cycles and grows without bound while the ring is in reset. ST
 during the clear.
 
 A core reset alone leaves SEED, IGNORED and the pass-through untouched. All counters RECORDS to
-FRAMING restart at 0. A SEED or COMMAND crossing in flight at the core reset is completed or
-dropped. A COMMAND that completes runs its walk after the clear and sends nothing. The collector
-takes the first beat after the reset as beat 1, so the rest of a partial state cut by the reset
-ends as a short packet and counts one framing error.
+FRAMING restart at 0. No refresh is sent while the core is in reset, so STATUS bits 1, 2, 5 and 6
+and the counters RECORDS to FRAMING keep the values of the last refresh sent before the reset until
+the first refresh sent after the core leaves it has arrived. A SEED or COMMAND crossing in flight at
+the core reset is completed or dropped. A COMMAND that completes runs its walk after the clear and
+sends nothing. The collector takes the first beat after the reset as beat 1, so the rest of a
+partial state cut by the reset ends as a short packet and counts one framing error.
 
 Ring reset
 ----------
 
-Edges are counted from the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. A
-frame taken at edges 1 to 3 is handled and passed on at the following edge. From edge 4 until the
-node leaves reset, ``ring_out_valid`` is 0 and every frame offered is dropped. After the pin rises, the
+Edges are counted from the first rising edge of ``ring_clk`` that samples ``ring_rst_n`` low. If the
+node had left its previous reset, a frame taken at edges 1 to 3 is handled and passed on at the
+following edge; otherwise frames are dropped until the node leaves reset. From edge 4 until the node
+leaves reset, ``ring_out_valid`` is 0 and every frame offered is dropped. After the pin rises, the
 node leaves reset after the third edge that samples it high, and the frame offered at the next edge
 is handled.
 
 A ring reset alone leaves the core running. SEED returns to 0, and the ring node sends this value
 to the core as soon as the crossing is idle, where it waits like any other seed (section *Where
 requests meet*). A SEED or COMMAND crossing in flight at the ring reset is completed or dropped.
-STATUS bits 1, 2, 5 and 6 and the counters RECORDS to FRAMING read 0 until the second refresh
-after the reset has arrived, and a COMMAND written before then is ignored and counted in IGNORED.
+The counters RECORDS to FRAMING read 0 until the second refresh after the reset has arrived,
+STATUS reads as section *Register ring* states, and a write of 1 to COMMAND bit 0 before then is
+ignored and counted in IGNORED.
 
 Both resets
 -----------

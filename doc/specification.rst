@@ -412,12 +412,12 @@ status       core to ring  229     status bits and counters, sent again as soon 
 ============ ============= ======= ============================================================
 
 A request takes up to three edges of the destination clock to arrive and one more to be
-acknowledged, and the acknowledge takes up to three edges of the source clock to return. The
-return to idle repeats both. A transfer therefore takes up to eight edges of each clock, and the
-status copies on the ring side are refreshed at least every 90 ns. Each side returns to idle when
-it is reset alone. The source's acknowledge synchronizer resets to 1, so after a source reset no
-request starts until the destination has dropped an acknowledge that may still be on its way back,
-and a stale acknowledge never completes a new request.
+acknowledged, and the acknowledge takes up to three edges of the source clock to return. The return
+to idle repeats both. A transfer therefore takes up to eight edges of each clock, and while the core
+is out of reset the status copies on the ring side are refreshed at least every 90 ns. Each side
+returns to idle when it is reset alone. The source's acknowledge synchronizer resets to 1, so after
+a source reset no request starts until the destination has dropped an acknowledge that may still be
+on its way back, and a stale acknowledge never completes a new request.
 
 ============== =========================================================================
 snapshot bits  content
@@ -425,7 +425,8 @@ snapshot bits  content
 0              finalize running
 1              clearing
 2              seed waiting
-3              work in flight or queued
+3              work in flight or queued, beats of an unfinished partial state held, an
+               overlong packet being discarded, or result beats waiting to leave
 4              seed loaded, 0 from a core reset until a seed has arrived after it
 36:5           RECORDS
 68:37          SPILLS
